@@ -5,7 +5,7 @@ package spu_pkg;
   localparam int BANKS = 16;
   localparam int PHASES = 5;
   localparam int STEPS = 8;
-  localparam int WINDOW = 8;
+  localparam int WINDOW = 16;
 
   // widths
   localparam int BANK_W = 4;
