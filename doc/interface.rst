@@ -304,8 +304,9 @@ Code stream
      - Number of valid code lanes less one (plain), or of code-and-run
        pairs less one (run-length encoded)
 
-In a plain beat, code lanes 0 to count are valid. The block buffers 128 beats
-and takes one beat per cycle while the buffer has room.
+In a plain beat, code lanes 0 to count are valid. The block buffers at least
+128 beats ahead of the filter and takes one beat per cycle while the buffer
+has room.
 
 Bitmap
 ------
@@ -399,17 +400,20 @@ takes the result's code, zero-extended, and the side disarms. With any other
 status the limit is unchanged, the side's BIND_ERROR bit is set, and the side
 disarms. A result that left before its side was armed loads nothing.
 
-A direct write to LO[p] or HI[p] disarms that side. When a direct write and a
-result meet one side in the same core cycle, the write takes effect and the
-result loads nothing. Writing BIND_LO or BIND_HI with bit 31 clear disarms the
-side.
+A direct write to LO[p] or HI[p] disarms that side. When a register write to
+a side (LO, HI, BIND_LO or BIND_HI) and a result for that side meet in the
+same core cycle, the write takes effect and the result neither loads nor sets
+an error bit. Writing BIND_LO or BIND_HI with bit 31 clear disarms the side.
+When an error result sets a BIND_ERROR bit in the cycle in which software
+clears it, the bit stays set.
 
 A commit copies the four shadow ranges to the active set. It waits until no
 side is armed and the filter is at a page boundary, which holds after reset
 and after a beat with ``code_tlast`` has been filtered, until the next beat is
 filtered. The copy then takes one cycle in which no beat is filtered, so that
 every beat of a page uses one range set. STATUS bit 2 is set from the write
-of COMMIT until the copy. Writes to the shadow registers while a commit is
+of COMMIT until the copy. A COMMIT write that arrives in the cycle of a copy
+leaves a second commit pending. Writes to the shadow registers while a commit is
 pending are included in it if they arrive before the copy.
 
 AHB-Lite transfers
@@ -438,7 +442,10 @@ the binds, BIND_ERROR and any pending commit. The register bus keeps working.
 An access started while the core is in reset, or waiting for the core when
 the core reset is seen, ends with the two-cycle ERROR response
 (``ahb_readyout`` low then high, ``ahb_resp`` high in both cycles) and has no
-effect.
+effect. The bus side sees the core reset through a two-flop synchronizer, so
+an access that starts within three ``hclk`` cycles of either edge of the core
+reset may end either way. After ``hresetn`` is released, the first access is
+held in wait states until the synchronizers have settled.
 
 While ``hresetn`` is low the register bus is idle with ``ahb_readyout`` high
 and ``ahb_resp`` low, as AHB-Lite requires, and takes no transfer. The core
