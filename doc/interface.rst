@@ -331,7 +331,11 @@ Registers
 The registers sit behind the AHB-Lite port and live in the core clock. Every
 register is 32 bits wide and word aligned. ``ahb_size`` must be 2 (word) and
 ``ahb_addr[1:0]`` zero, or the access gets an ERROR response and has no
-effect. Unmapped addresses read zero and ignore writes.
+effect. Unmapped addresses and bits that the table does not list read zero
+and ignore writes, and writes to read-only registers complete with OKAY and
+no effect. A write has taken effect in the core before its OKAY response ends,
+and a read returns the register's value in a core cycle after the address
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +349,9 @@ effect. Unmapped addresses read zero and ignore writes.
      - STATUS
      - RO
      - 0
-     - [0] page valid, [1] page load pending or in progress, [2] commit
-       pending, [3] some bind side armed
+     - [0] page valid (cleared when ``dict_tready`` first rises for a new
+       page, set when a valid page ends), [1] page load pending or in
+       progress, [2] commit pending, [3] some bind side armed
    * - 0x004
      - COMMIT
      - WO
@@ -442,10 +447,13 @@ the binds, BIND_ERROR and any pending commit. The register bus keeps working.
 An access started while the core is in reset, or waiting for the core when
 the core reset is seen, ends with the two-cycle ERROR response
 (``ahb_readyout`` low then high, ``ahb_resp`` high in both cycles) and has no
-effect. The bus side sees the core reset through a two-flop synchronizer, so
-an access that starts within three ``hclk`` cycles of either edge of the core
-reset may end either way. After ``hresetn`` is released, the first access is
-held in wait states until the synchronizers have settled.
+effect. The bus side sees the core reset through a two-flop synchronizer in
+``hclk``. An access whose address phase comes less than three ``hclk`` cycles
+after ``rst_n`` falls may still complete normally. An access whose address
+phase comes less than eight ``hclk`` cycles after the core leaves reset may
+still end with ERROR, and then has no effect. Every later access completes
+normally. After ``hresetn`` is released, the first access is held in wait
+states until the synchronizers have settled.
 
 While ``hresetn`` is low the register bus is idle with ``ahb_readyout`` high
 and ``ahb_resp`` low, as AHB-Lite requires, and takes no transfer. The core
@@ -453,8 +461,10 @@ domain keeps its state and traffic, and an access that was in progress ends
 without effect on the response side. Its write may or may not have reached
 the registers.
 
-After either reset ends, the first transfer on any port is taken normally in
-the first cycle in which its valid and ready are both high.
+After either reset ends, the first transfer on any stream or lookup port is
+taken normally in the first cycle in which its valid and ready are both high.
+On the AHB-Lite port the first transfer after a reset is taken in its first
+cycle and answered as stated above.
 
 Scan
 ----
