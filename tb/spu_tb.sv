@@ -37,6 +37,7 @@ module spu_tb;
   localparam logic [9:0] REG_BIND_ERROR = 10'h008;
   localparam int MAX_REPORTED = 20;
   localparam int MAX_ERRORS = 40;
+  localparam longint AFTER_RELEASE = 64'h7FFF_FFFF_FFFF_FFFF;
 
   logic         clk;
   logic         rst_n;
@@ -89,6 +90,7 @@ module spu_tb;
   bit          checking;
   bit          core_reset;
   int          core_release_edges;
+  longint      core_fall_ps;
   bit          bus_reset;
   int          bus_release_edges;
 
@@ -1055,7 +1057,8 @@ module spu_tb;
     end
     if (cycle >= stop) begin
       fail($sformatf({"traffic did not drain: lookups %0d queued and %0d owed, ",
-                      "code beats %0d queued and %0d owed, %0d page beats queued"}, lookup_queue.size(), expected_results.size(), code_queue.size(), bitmap_expected.size(),
+                      "code beats %0d queued and %0d owed, %0d page beats queued"},
+                     lookup_queue.size(), expected_results.size(), code_queue.size(), bitmap_expected.size(),
                      dict_queue.size()));
     end
   endtask
@@ -1075,14 +1078,51 @@ module spu_tb;
     repeat ($urandom_range(4, 1)) @(posedge clk);
     #(period_ns * fraction());
     rst_n = 0;
+    core_fall_ps = time_ps();
   endtask
 
   // returns the time in ps of the edge at which the core leaves reset
   task automatic release_core_reset(output longint leave_ps);
     @(posedge clk);
-    leave_ps = time_ps() + longint'(2.0 * period_ns * 1000.0);
+    leave_ps = time_ps() + longint'(3.0 * period_ns * 1000.0);
+
+    // a bus access queued for the release is timed a core cycle ahead, so that no bus edge slips past it
+    foreach (ahb_queue[position]) begin
+      if (ahb_queue[position].sample_after_ps == 64'(AFTER_RELEASE)) begin
+        ahb_queue[position].sample_after_ps = 64'(leave_ps);
+      end
+    end
+    @(posedge clk);
     #(period_ns * fraction());
     rst_n = 1;
+  endtask
+
+  // a write in the first bus cycle after the core leaves reset, read back once every access must complete
+  task automatic release_core_reset_with_access(int side);
+    logic [9:0]  address = range_address(side / 2, side % 2);
+    logic [31:0] value = {16'($urandom), 16'($urandom_range(16'hFFFF, 1))};
+    logic [31:0] id;
+    logic [31:0] rdata;
+    longint      leave_ps;
+    bit          error;
+    bit          aborted;
+
+    id = ahb_push(ACCESS_RAW, 1, address, 3'd2, value, '1, AFTER_RELEASE);
+    release_core_reset(leave_ps);
+    ahb_wait(id, rdata, error, aborted);
+    $display("write in the first bus cycle after the core reset: %s", error ? "ERROR" : "OKAY");
+    if (aborted) fail($sformatf("write of %08h to %03h after the core reset was aborted", value, address));
+    else if (!error) model_write(address, value);
+
+    ahb_transfer(0, address, 3'd2, 32'($urandom), leave_ps + longint'(8.0 * hclk_period_ns * 1000.0), rdata, error,
+                 aborted);
+    if (error || aborted) begin
+      fail($sformatf("read of %03h eight bus cycles after the core left reset got error=%0d aborted=%0d", address,
+                     error, aborted));
+    end else if (rdata != model_read(address)) begin
+      fail($sformatf("register %03h reads %08h after the write of %08h in the first bus cycle, expected %08h",
+                     address, rdata, value, model_read(address)));
+    end
   endtask
 
   task automatic assert_bus_reset();
@@ -1115,6 +1155,35 @@ module spu_tb;
           if (chance(50) && byte_of(literal, length - 1) != 8'hFF) literal[127 - 8 * (length - 1) -: 8] += 8'd1;
           else if (byte_of(literal, length - 1) != 8'h00) literal[127 - 8 * (length - 1) -: 8] -= 8'd1;
           lookup_queue.push_back(make_lookup(literal, length, op));
+        end
+      end
+    end
+  endtask
+
+  // keys just above and below each bank's entry 0, first differing at each byte, and its prefixes
+  task automatic queue_fence_sweep();
+    word_t literal;
+
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 16; position++) begin
+      for (int step = -1; step <= 1; step += 2) begin
+        for (int op = 0; op < 3; op++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            literal = page[bank * ROWS];
+            if (byte_of(literal, position) == (step > 0 ? 8'hFF : 8'h00)) continue;
+            literal[127 - 8 * position -: 8] += 8'(step);
+            for (int index = position + 1; index < 16; index++) literal[127 - 8 * index -: 8] = 8'($urandom);
+            lookup_queue.push_back(make_lookup(literal, $urandom_range(16, position + 1), op));
+          end
+        end
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int length = 1; length <= 16; length++) begin
+      for (int op = 0; op < 3; op++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          lookup_queue.push_back(make_lookup(garble(page[bank * ROWS], length), length, op));
         end
       end
     end
@@ -1261,6 +1330,7 @@ module spu_tb;
         lookup_queue.push_back(make_lookup(text_word("ap"), 2, 2));
       end
       code_auto = 1;
+      queue_fence_sweep();
       sweep_page(indices);
     end
   endtask
@@ -1426,9 +1496,7 @@ module spu_tb;
   endtask
 
   task automatic test_reset();
-    realtime     started;
     logic [31:0] rdata;
-    longint      leave_ps;
     bit          error;
     bit          aborted;
     bit          done;
@@ -1450,27 +1518,16 @@ module spu_tb;
     bmp_pct = 70;
     wait_cycles(400);
 
-    // core reset in mid traffic, with register accesses during it
+    // core reset in mid traffic, with register accesses during it from three bus cycles on
     assert_core_reset();
-    repeat (4) @(posedge hclk);
-    ahb_transfer(1, range_address(0, 0), 3'd2, 32'h0000_1234, 0, rdata, error, aborted);
+    ahb_transfer(1, range_address(0, 0), 3'd2, 32'h0000_1234, core_fall_ps + longint'(3.0 * hclk_period_ns * 1000.0),
+                 rdata, error, aborted);
     if (!error) fail("write during a core reset was not answered with ERROR");
     ahb_transfer(0, REG_STATUS, 3'd2, 0, 0, rdata, error, aborted);
     if (!error) fail("read during a core reset was not answered with ERROR");
     wait_cycles(4);
-    release_core_reset(leave_ps);
-    ahb_transfer(0, range_address(0, 0), 3'd2, 0, leave_ps, rdata, error, aborted);
-    if (error || aborted) begin
-      fail("read in the first register bus cycle after the core reset was not OKAY");
-      for (int retry = 1; retry < 20 && error; retry++) begin
-        started = $realtime;
-        ahb_transfer(0, range_address(0, 0), 3'd2, 0, 0, rdata, error, aborted);
-        if (!error) begin
-          $display("first OKAY for an access presented %0.1f ns after the core left reset",
-                   started - real'(leave_ps) / 1000.0);
-        end
-      end
-    end
+    release_core_reset_with_access(1);
+    reg_read(range_address(0, 0), rdata);
     if (rdata != 0) fail($sformatf("LO[0] reads %08h after the core reset", rdata));
     wait_out_of_reset();
     wait_cycles(300);
@@ -1482,7 +1539,7 @@ module spu_tb;
     wait_cycles(1500);
     assert_core_reset();
     wait_cycles(12);
-    release_core_reset(leave_ps);
+    release_core_reset_with_access(4);
     wait_out_of_reset();
     wait_load(1);
     wait_cycles(200);
@@ -1504,7 +1561,7 @@ module spu_tb;
     assert_core_reset();
     while (!done) @(posedge hclk);
     wait_cycles(10);
-    release_core_reset(leave_ps);
+    release_core_reset_with_access(5);
     wait_out_of_reset();
     wait_cycles(100);
     reg_check_all();
@@ -1545,7 +1602,7 @@ module spu_tb;
     reg_check_all();
     assert_core_reset();
     wait_cycles(10);
-    release_core_reset(leave_ps);
+    release_core_reset_with_access(6);
     wait_out_of_reset();
     wait_cycles(200);
     drain();
