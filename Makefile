@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/base
+NUM_CORES ?= 8
+
+CONFIG := flow/config.mk
+SDC_FILE ?= constraints/spu_func.sdc
+CONSTRAINTS := $(wildcard $(dir $(SDC_FILE))*.sdc)
+RTL ?= rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the platform assigns DONT_USE_CELLS outright, so the list goes on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(RTL)" SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+RESULTS := $(WORK_HOME)/results/asap7/spu/base
+STAMPS := $(WORK_HOME)/stamps
+
+# settings read by synthesis; the floorplan stamp covers every other line of the config
+SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_LIBS CORNER \
+	ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL
+PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL
+CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST
+ROUTE_SETTINGS :=
+FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
+LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+
+empty :=
+space := $(empty) $(empty)
+pattern = ^export ($(subst $(space),|,$(strip $(1)))) 
+config_lines = sed -e :a -e '/\\$$/N; s/\\\n//; ta' $(CONFIG) | grep -E $(2) '$(call pattern,$(1))' || true
+
+# stage, previous stage, input files, config lines, result, flow targets
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(STAMPS)/$(2).hash 2>/dev/null; cat $(3) /dev/null; $(4); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RESULTS)/$(5) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1).hash && $(ORFS) $(6) && echo $$hash > $(STAMPS)/$(1).hash; \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final check-floorplan utilization slvt-share clean
+
+synth:
+	$(call stage,synth,,$(RTL) $(SDC_FILE) $(CONSTRAINTS),echo "$(DONT_USE_CELLS)"; $(call config_lines,$(SYNTH_SETTINGS)),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call stage,floorplan,synth,flow/outline.tcl flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(call config_lines,$(SYNTH_SETTINGS) $(LATER_SETTINGS),-v),2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call stage,place,floorplan,flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
+
+cts: place
+	$(call stage,cts,place,flow/pre_cts.tcl flow/post_cts.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
+
+route: cts
+	$(call stage,route,cts,,$(call config_lines,$(ROUTE_SETTINGS)),5_route.odb,do-route)
+
+final: route
+	$(call stage,final,route,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds)
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+utilization slvt-share: place
+	$(ORFS) run RUN_SCRIPT=scripts/$(subst -,_,$@).tcl RUN_LOG_NAME_STEM=3_$(subst -,_,$@)
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,64 @@
+export DESIGN_NAME = spu
+export DESIGN_NICKNAME = spu
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES ?= rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE ?= constraints/spu_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# the sdc again after the tree, under a name that the flow does not clear
+export CONSTRAINTS_SDC = $(abspath $(SDC_FILE))
+
+# memories
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL = 0
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# the stage reports below replace the flow's metrics, which take minutes a stage here
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT_RATIO = 1.3
+export OUTLINE_CORE_SIZE =
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
