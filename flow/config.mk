@@ -49,6 +49,7 @@ export POST_PDN_TCL = flow/pins.tcl
 # placement
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
