@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack figures are at the
+SS corner in ``func`` unless the row says otherwise. Each row's record in
+this folder gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - Lane sizing (``lane-sizing.rst``)
+     - ``303f8ee``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 74,775 cells, 11,380 um2
+   * - First placement (``first-placement.rst``)
+     - ``4efd6bb``
+     - global and detailed placement
+     - +25.5
+     - 0
+     - not timed
+     - 932
+     - not run
+     - 78,937 cells, 52.86% placed
+   * - Clock tree trial (``cts-trial.rst``)
+     - ``4efd6bb``
+     - clock tree, repair stopped
+     - about -20
+     - not recorded
+     - -220
+     - not run
+     - not run
+     - 18,950 hold buffers when stopped
+
+The dispatch window record (``dispatch-window.rst``) is a unit simulation and
+has no row here.

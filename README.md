@@ -1,0 +1,91 @@
+# Andijan-SPU
+
+Andijan-SPU is the dictionary string-predicate unit of one slice of a
+columnar analytics accelerator. It holds a sorted dictionary page of 4,096
+entries of 16 bytes in sixteen SRAM banks, answers lower-bound, upper-bound and
+prefix lookups against the page with six interleaved binary-search lanes, and
+filters a stream of 16-bit codes against four code ranges into a 64-bit bitmap
+per cycle. It is implemented flat as the level `spu` on ASAP7 at 1.0 GHz with
+18 SRAM macros, in one outline that the base revision and the final revision
+(run-length encoded code pages) share.
+
+![Placed base revision](runs/place.png)
+
+The picture is the placed base revision (cells in blue, flip-flops darker,
+SRAMs grey), from the run recorded in `runs/first-placement.rst`.
+
+## Status
+
+The base revision is **not signed off**. The RTL, the testbench, the reference
+model, the constraints and the flow through global placement are in place, and
+placed setup timing in `func` is met. The layout has not yet been carried
+through the clock tree and routing, so every layout, timing and deck check of
+the sign-off command is open, and the RTL is not frozen. The table gives
+each target against what has been measured, with the run and commit that
+measured it. Open items and their figures stand in `signoff/pending`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Lookup throughput | at least 750 bounds per kcycle | 750.0 | testbench `test=workload,seed=1`, `8d646f3` |
+| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | testbench `test=workload,seed=1`, `8d646f3` |
+| Testbench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench`, `8d646f3` |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, `8d646f3` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | `signoff run --only coverage`, `8d646f3` |
+| Synthesized cells | about 48,000 planned | 78,937 with six lanes (plan corrected, see `runs/lane-sizing.rst`) | `runs/first-placement.rst`, `4efd6bb` |
+| SLVT share | at most 32% of cells | 14.2% after synthesis, 8.4% placed | `runs/first-placement.rst`, `4efd6bb` |
+| Utilization | 52% (base), scan-inserted netlist with taps | 52.05% (52.86% after placement repair) | `runs/first-placement.rst`, `4efd6bb` |
+| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (not yet frozen) | `runs/first-placement.rst`, `4efd6bb` |
+| Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks | `runs/first-placement.rst`, `4efd6bb` |
+| Hold at SS and FF | no negative slack | -220 ps after a trial clock tree, not repaired | `runs/cts-trial.rst`, `4efd6bb` |
+| Setup and hold in `shift` | no negative slack | not measured | |
+| Global route overflow | none before detailed routing | 932 at placement | `runs/first-placement.rst`, `4efd6bb` |
+| Static IR drop | at most 3% per rail | not measured | |
+| DRC and LVS | clean | not run (no GDS) | |
+
+SRAM timing in these figures rests on the typical-only SRAM views with a 10%
+derate, so every slack through an SRAM is an estimate.
+
+Closed: the testbench, mutant and coverage checks, both throughput goals, the
+floorplan and scan check on the placed database, and placed setup timing in
+`func` within the 5% bound of the period.
+
+Open: the clock tree (hold repair does not converge yet, see
+`runs/cts-trial.rst`), the global-route overflow at the spine's south end,
+routing, GDS and every layout, timing and deck check that needs them, timing
+in `shift`, static IR drop, RTL freeze with the outline fixed, and the final
+revision (run-length encoded pages). CI takes longer than its 20-minute aim,
+mostly in synthesis, placement and the congestion estimate.
+
+## Building and testing
+
+The project needs the machine's sign-off command `signoff` (version 1.6d),
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in),
+Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit comes with
+OpenROAD-flow-scripts; no kit file is copied into the repository.
+
+The test command, which CI runs, is:
+
+    sh .ci/run
+
+It runs the lock, design, testbench, mutant and coverage checks of the
+sign-off command, the reference model's tests, the flow through global
+placement with a check of the placed database, the early sign-off run on
+that database, and the floorplan and scan check.
+
+The flow stages are Makefile targets that rerun when the content of their
+inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route` and `make final`. `build/` may be a link to a cache folder.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file; `rtl/macros/` holds the SRAM simulation models |
+| `tb/` | The self-checking top-level testbench |
+| `model/` | The Python reference model and its tests |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | ORFS configuration and the floorplan, pin, power grid, scan and clock tree scripts |
+| `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check) |
+| `signoff/` | The sign-off configuration, the specification's limits and the open items |
+| `doc/` | Specification, interface, integration notes and the design review |
+| `runs/` | Run table, run records and the layout picture |
