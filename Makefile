@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan utilization slvt-share clean
+.PHONY: synth floorplan place cts route final check-floorplan utilization slvt-share scan-flush four-state clean
 
 synth:
 	$(call stage,synth,,$(RTL) $(SDC_FILE) $(CONSTRAINTS),echo "$(DONT_USE_CELLS)"; $(call config_lines,$(SYNTH_SETTINGS)),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -67,6 +67,12 @@ check-floorplan: place
 
 utilization slvt-share: place
 	$(ORFS) run RUN_SCRIPT=scripts/$(subst -,_,$@).tcl RUN_LOG_NAME_STEM=3_$(subst -,_,$@)
+
+scan-flush: place
+	sh scripts/scan_flush.sh $(RESULTS)/3_place.odb $(WORK_HOME)/scan_flush
+
+four-state:
+	sh scripts/four_state.sh rtl $(WORK_HOME)/four_state
 
 clean:
 	rm -rf $(WORK_HOME)
