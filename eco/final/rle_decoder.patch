@@ -1,0 +1,529 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-22 17:54:45.274107918 +0000
++++ b/doc/interface.rst	2026-12-22 17:55:13.394054423 +0000
+@@ -121,7 +121,7 @@
+      - out
+      - 1
+      - clk
+-     - Copy of the code beat's ``code_tlast``
++     - Last beat of a page
+    * - ``bmp_tuser``
+      - out
+      - 5
+@@ -317,14 +317,61 @@
+ (unsigned 16-bit compares). ``bmp_tuser[4]`` is 0 and ``bmp_tuser[3:0]`` is
+ the beat's count. ``bmp_tlast`` equals the beat's ``code_tlast``.
+ 
+-This revision does not decode run-length encoded pages. A beat with format
+-1, 2 or 3 gives one bitmap beat of zeros with ``bmp_tuser[4]`` set,
++Run-length encoded beats are first decoded into plain beats, as described
++in `Run-length encoded pages`_, and each decoded beat is filtered as a plain
++beat. A beat with format 2 or 3, or with format 1 and a count above 7, is
++unsupported. It gives one bitmap beat of zeros with ``bmp_tuser[4]`` set,
+ ``bmp_tuser[3:0]`` equal to the count field and ``bmp_tlast`` equal to the
+ beat's ``code_tlast``.
+ 
+ With ``bmp_tready`` high the block sends one bitmap beat per cycle. With it
+ low the code buffer fills, and ``code_tready`` falls when it is full.
+ 
++Run-length encoded pages
++------------------------
++
++A beat with format 1 carries count + 1 code-and-run pairs, where the count
++runs from 0 to 7. Pairs above the count are ignored.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Bits of ``code_tdata``
++     - Field
++     - Meaning
++   * - ``32*j+15:32*j``
++     - code
++     - Code of pair ``j``
++   * - ``32*j+31:32*j+16``
++     - run
++     - Number of times the code repeats, 0 to 65,535
++
++A page is the sequence of beats up to and including the beat with
++``code_tlast``. The pairs of a page are expanded in order into one sequence
++of codes, and that sequence is packed into decoded beats of sixteen codes.
++The last decoded beat holds the remaining 1 to 16 codes, has its count set to
++their number less one, and carries ``bmp_tlast``. It is always the beat that
++holds the page's last code, even when the final beats of the page add no code.
++A run of 0 adds nothing, and one run can fill any number of decoded beats.
++
++The following cases complete the rule:
++
++* A page whose pairs add no code at all gives one bitmap beat of zeros with
++  ``bmp_tuser[4]`` set, ``bmp_tuser[3:0]`` zero and ``bmp_tlast`` set. Every
++  page therefore ends with exactly one beat that carries ``bmp_tlast``.
++* An unsupported beat or a plain beat inside a run-length encoded page first
++  closes the codes gathered so far into one decoded beat without
++  ``bmp_tlast``, and is then answered as on its own. Codes after it start a
++  new decoded beat. If the page goes on after it with run-length encoded
++  beats that add no code, its beat with ``code_tlast`` gives the flagged beat
++  of an empty page.
++* Plain beats pass through the decoder unchanged.
++
++In each cycle the decoder places at most sixteen codes, taken from at most
++eight consecutive pairs. With ``bmp_tready`` high it sends one bitmap beat per
++cycle while every eight pairs carry at least sixteen codes, and otherwise takes
++up to one code beat per cycle.
++
+ Registers
+ ---------
+ 
+diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
+--- a/rtl/rle_decoder.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/rle_decoder.sv	2026-12-22 18:07:46.966142860 +0000
+@@ -0,0 +1,413 @@
++module rle_decoder
++  import spu_pkg::*;
++(
++  input  logic              clk,
++  input  logic              rst_n,
++  input  logic              scan_en,
++
++  input  logic              in_valid,
++  output logic              in_ready,
++  input  logic [BEAT_W-1:0] in_data,
++
++  output logic              out_valid,
++  input  logic              out_ready,
++  output logic [BEAT_W-1:0] out_data
++);
++
++  localparam int PAIRS = 8;
++  localparam int PAIR_W = 32;
++  localparam int RUN_LSB = 16;
++  localparam int PART_W = 18;
++  localparam int END_W = 19;
++  localparam int POSITION_W = 20;
++  localparam int DATA_W = CODE_W * CODE_LANES;
++  localparam int SIDE_W = BEAT_W - DATA_W;
++  localparam int FILL_W = 5;
++
++  typedef logic signed [POSITION_W-1:0] position_t;
++
++  logic              next_valid_q;
++  logic              next_rle_q;
++  logic [BEAT_W-1:0] next_beat_q;
++  logic [3*PAIRS-1:0] next_high_q;
++  logic [PAIRS-1:0]   next_filled_q;
++  logic              next_free;
++  logic              next_load;
++  logic              next_take;
++
++  // in_ready comes from flops and the output handshake through a few gates
++  assign in_ready = next_free;
++
++  // end of each pair within its beat
++  logic [3:0]         entry_count;
++  logic               entry_rle;
++  logic [CODE_W-1:0]  run [PAIRS];
++  logic [PART_W-1:0]  part [PAIRS];
++  logic [END_W-1:0]   entry_end [PAIRS];
++  logic [BEAT_W-1:0]  entry_ended;
++  logic [3*PAIRS-1:0] entry_high;
++  logic               entry_codes;
++  logic [PAIRS-1:0]   entry_filled;
++
++  assign entry_count = in_data[BEAT_USER_LSB +: 4];
++  assign entry_rle = (in_data[BEAT_USER_LSB + 4 +: 2] == 2'd1) & !entry_count[3];
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_run
++    assign run[pair] = (entry_count[2:0] >= 3'(pair)) ? in_data[pair*PAIR_W + RUN_LSB +: CODE_W] : '0;
++    assign entry_filled[pair] = run[pair] != '0;
++  end
++
++  for (genvar half = 0; half < 2; half++) begin : g_part
++    localparam int FIRST = 4 * half;
++
++    assign part[FIRST] = PART_W'(run[FIRST]);
++    assign part[FIRST+1] = PART_W'(run[FIRST]) + PART_W'(run[FIRST+1]);
++    assign part[FIRST+2] = part[FIRST+1] + PART_W'(run[FIRST+2]);
++    assign part[FIRST+3] = part[FIRST+1] + (PART_W'(run[FIRST+2]) + PART_W'(run[FIRST+3]));
++  end
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_end
++    if (pair < 4) begin : g_first
++      assign entry_end[pair] = END_W'(part[pair]);
++    end else begin : g_second
++      assign entry_end[pair] = END_W'(part[3]) + END_W'(part[pair]);
++    end
++  end
++
++  // run fields carry the ends from here on, and other beats keep their data
++  always_comb begin
++    entry_ended = in_data;
++    for (int pair = 0; pair < PAIRS; pair++) begin
++      if (entry_rle) begin
++        entry_ended[pair*PAIR_W + RUN_LSB +: CODE_W] = entry_end[pair][CODE_W-1:0];
++      end
++      entry_high[3*pair +: 3] = entry_end[pair][END_W-1:CODE_W];
++    end
++  end
++
++  // the beat behind the next one adds codes, or flushes them as a plain beat would
++  assign entry_codes = in_valid & (!entry_rle | (entry_filled != '0));
++
++  assign next_load = next_free & in_valid;
++
++  logic next_clock;
++
++  clock_gate u_next_gate (
++    .clk         (clk),
++    .enable      (next_load),
++    .test_enable (scan_en),
++    .gclk        (next_clock)
++  );
++
++  always_ff @(posedge next_clock) begin
++    next_beat_q <= entry_ended;
++    next_high_q <= entry_high;
++    next_rle_q <= entry_rle;
++    next_filled_q <= entry_filled;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      next_valid_q <= 1'b0;
++    end else if (next_free) begin
++      next_valid_q <= in_valid;
++    end
++  end
++
++  assign next_free = !next_valid_q | next_take;
++
++  // next beat fields
++  logic [CODE_W-1:0] next_code [PAIRS];
++  logic [END_W-1:0]  next_end [PAIRS];
++  logic              next_last;
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_next
++    assign next_code[pair] = next_beat_q[pair*PAIR_W +: CODE_W];
++    assign next_end[pair] = {next_high_q[3*pair +: 3], next_beat_q[pair*PAIR_W + RUN_LSB +: CODE_W]};
++  end
++
++  assign next_last = next_beat_q[BEAT_LAST_BIT];
++
++  // current beat, whose codes reach past the output beat being built
++  logic              current_valid_q;
++  logic              current_last_q;
++  logic [CODE_W-1:0] current_code_q [PAIRS];
++  position_t         current_end_q [PAIRS];
++
++  // output beat, which also holds the codes gathered so far
++  logic              out_valid_q;
++  logic [BEAT_W-1:0] out_q;
++  logic [FILL_W-1:0] fill_q;
++
++  logic              out_free;
++  logic              current_more;
++  logic              current_close;
++  logic [FILL_W-1:0] base;
++  logic              next_join;
++  logic [END_W:0]    next_stop;
++  logic              next_more;
++
++  assign out_free = !out_valid_q | out_ready;
++  assign current_more = current_valid_q & (current_end_q[PAIRS-1] > position_t'(CODE_LANES));
++  assign current_close = current_valid_q & current_last_q;
++  assign base = current_valid_q ? current_end_q[PAIRS-1][FILL_W-1:0] : fill_q;
++  assign next_join = next_valid_q & next_rle_q & !current_more & !current_close;
++  assign next_stop = (END_W+1)'(base) + (END_W+1)'(next_end[PAIRS-1]);
++  assign next_more = next_stop > (END_W+1)'(CODE_LANES);
++
++  // a pair of the next beat can only join in the slot of a spent pair of the current beat
++  logic [PAIRS-1:0] live;
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_live
++    assign live[pair] = current_valid_q & (current_end_q[pair] > position_t'(fill_q));
++  end
++
++  // lane positions reached by each pair end
++  logic [CODE_LANES-1:0] current_reached [PAIRS];
++  logic [CODE_LANES-1:0] next_reached [PAIRS];
++  logic [CODE_LANES-1:0] base_reached;
++
++  function automatic logic [CODE_LANES-1:0] thermometer(input logic [3:0] first);
++    for (int lane = 0; lane < CODE_LANES; lane++) begin
++      thermometer[lane] = first <= 4'(lane);
++    end
++  endfunction
++
++  assign base_reached = base[FILL_W-1] ? '0 : thermometer(base[3:0]);
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_reach
++    logic            current_behind;
++    logic            current_near;
++    logic            next_near;
++    logic [FILL_W:0] next_first;
++
++    assign current_behind = current_end_q[pair][POSITION_W-1];
++    assign current_near = current_end_q[pair][POSITION_W-2:4] == '0;
++    assign current_reached[pair] = current_behind ? '1 : current_near ? thermometer(current_end_q[pair][3:0]) : '0;
++
++    assign next_near = next_end[pair][END_W-1:4] == '0;
++    assign next_first = (FILL_W+1)'(base) + (FILL_W+1)'(next_end[pair][3:0]);
++    assign next_reached[pair] = (next_near & (next_first[FILL_W:4] == '0)) ? thermometer(next_first[3:0]) : '0;
++  end
++
++  // join of the next beat behind the live pairs
++  logic [CODE_W-1:0] slot_code [PAIRS];
++  logic              next_rest;
++  logic              join_full;
++  logic [FILL_W-1:0] join_stop;
++
++  always_comb begin
++    join_full = 1'b0;
++    join_stop = live[0] ? base : '0;
++    for (int pair = 0; pair < PAIRS; pair++) begin
++      slot_code[pair] = live[pair] ? current_code_q[pair] : next_code[pair];
++      join_full = join_full | (!live[pair] & !next_reached[pair][CODE_LANES-1]);
++      if (!live[pair] & ((pair == PAIRS - 1) || live[(pair + 1) % PAIRS])) begin
++        join_stop = join_stop | FILL_W'(base + next_end[pair][3:0]);
++      end
++    end
++  end
++
++  assign next_rest = (live & next_filled_q) != '0;
++
++  // lane select
++  logic [DATA_W-1:0] lanes;
++
++  for (genvar lane = 0; lane < CODE_LANES; lane++) begin : g_lane
++    logic              keep;
++    logic [CODE_W-1:0] value;
++
++    assign keep = FILL_W'(lane) < fill_q;
++
++    always_comb begin
++      value = '0;
++      for (int pair = 0; pair < PAIRS; pair++) begin
++        logic current_hit;
++        logic next_hit;
++
++        current_hit = live[pair] & !current_reached[pair][lane];
++        next_hit = next_join & !live[pair] & !next_reached[pair][lane];
++        if (pair == 0) begin
++          next_hit = next_hit & base_reached[lane];
++        end else begin
++          current_hit = current_hit & current_reached[pair-1][lane];
++          next_hit = next_hit & next_reached[pair-1][lane];
++        end
++        value = value | ({CODE_W{current_hit | next_hit}} & slot_code[pair]);
++      end
++      if (keep) begin
++        value = out_q[lane*CODE_W +: CODE_W];
++      end
++    end
++
++    assign lanes[lane*CODE_W +: CODE_W] = value;
++  end
++
++  // step decision
++  logic              emit;
++  logic              gather;
++  logic              pass;
++  logic              emit_last;
++  logic [3:0]        emit_count;
++  logic [1:0]        emit_format;
++  logic [FILL_W-1:0] fill_next;
++  logic              current_shift;
++  logic              current_load;
++  logic              current_clear;
++
++  always_comb begin
++    emit = 1'b0;
++    gather = 1'b0;
++    pass = 1'b0;
++    emit_last = 1'b0;
++    emit_count = 4'd15;
++    emit_format = 2'd0;
++    fill_next = fill_q;
++    current_shift = 1'b0;
++    current_load = 1'b0;
++    current_clear = 1'b0;
++    next_take = 1'b0;
++
++    if (out_free) begin
++      if (current_more) begin
++        emit = 1'b1;
++        gather = 1'b1;
++        current_shift = 1'b1;
++        fill_next = '0;
++      end else if (current_close) begin
++        emit = 1'b1;
++        gather = 1'b1;
++        emit_last = 1'b1;
++        emit_count = base[3:0] - 4'd1;
++        current_clear = 1'b1;
++        fill_next = '0;
++      end else if (next_join) begin
++        gather = 1'b1;
++        current_clear = 1'b1;
++        next_take = 1'b1;
++        if (next_rest) begin
++          current_load = 1'b1;
++          if (join_full) begin
++            emit = 1'b1;
++            fill_next = '0;
++          end else begin
++            fill_next = join_stop;
++          end
++        end else if (next_more) begin
++          emit = 1'b1;
++          current_load = 1'b1;
++          fill_next = '0;
++        end else if (next_last) begin
++          emit = 1'b1;
++          emit_last = 1'b1;
++          fill_next = '0;
++          // a page without codes still ends with one beat, flagged as unsupported
++          if (next_stop == '0) begin
++            emit_format = 2'd1;
++            emit_count = 4'd0;
++          end else begin
++            emit_count = next_stop[3:0] - 4'd1;
++          end
++        end else if (next_stop[FILL_W-1] & entry_codes) begin
++          emit = 1'b1;
++          fill_next = '0;
++        end else begin
++          fill_next = next_stop[FILL_W-1:0];
++        end
++      end else if (current_valid_q) begin
++        gather = 1'b1;
++        current_clear = 1'b1;
++        fill_next = base;
++      end else if (next_valid_q) begin
++        emit = 1'b1;
++        if (fill_q != '0) begin
++          emit_count = 4'(fill_q - FILL_W'(1));
++          fill_next = '0;
++        end else begin
++          pass = 1'b1;
++          next_take = 1'b1;
++        end
++      end
++    end
++  end
++
++  // both candidate positions are formed ahead of the step decision, which arrives late
++  position_t next_placed [PAIRS];
++  position_t next_shifted [PAIRS];
++
++  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_place
++    assign next_placed[pair] = position_t'(next_end[pair]) + position_t'(base);
++    assign next_shifted[pair] = next_placed[pair] - position_t'(CODE_LANES);
++  end
++
++  // current beat registers
++  logic current_clock;
++
++  clock_gate u_current_gate (
++    .clk         (clk),
++    .enable      (current_load | current_shift),
++    .test_enable (scan_en),
++    .gclk        (current_clock)
++  );
++
++  always_ff @(posedge current_clock) begin
++    current_last_q <= current_load ? next_last : current_last_q;
++    for (int pair = 0; pair < PAIRS; pair++) begin
++      if (current_load) begin
++        current_code_q[pair] <= next_code[pair];
++        current_end_q[pair] <= emit ? next_shifted[pair] : next_placed[pair];
++      end else if (!current_end_q[pair][POSITION_W-1]) begin
++        // ends already passed stay negative, so that a long run cannot wrap them
++        current_end_q[pair] <= current_end_q[pair] - position_t'(CODE_LANES);
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      current_valid_q <= 1'b0;
++    end else if (current_load) begin
++      current_valid_q <= 1'b1;
++    end else if (current_clear) begin
++      current_valid_q <= 1'b0;
++    end
++  end
++
++  // output register
++  logic out_clock;
++
++  clock_gate u_out_gate (
++    .clk         (clk),
++    .enable      (gather | emit | pass),
++    .test_enable (scan_en),
++    .gclk        (out_clock)
++  );
++
++  always_ff @(posedge out_clock) begin
++    if (pass) begin
++      out_q <= next_beat_q;
++    end else begin
++      if (gather) begin
++        out_q[DATA_W-1:0] <= lanes;
++      end
++      out_q[BEAT_LAST_BIT] <= emit_last;
++      out_q[BEAT_USER_LSB +: SIDE_W-1] <= {emit_format, emit_count};
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      out_valid_q <= 1'b0;
++      fill_q <= '0;
++    end else begin
++      if (out_free) begin
++        out_valid_q <= emit;
++      end
++      fill_q <= fill_next;
++    end
++  end
++
++  assign out_valid = out_valid_q;
++  assign out_data = out_q;
++
++endmodule
+diff -ruN a/rtl/spu.sv b/rtl/spu.sv
+--- a/rtl/spu.sv	2026-12-22 17:54:45.272482967 +0000
++++ b/rtl/spu.sv	2026-12-22 17:54:45.279064286 +0000
+@@ -250,13 +250,29 @@
+     .out_data  (fifo_out_data)
+   );
+ 
++  logic                      decoded_valid;
++  logic                      decoded_ready;
++  logic [BEAT_W-1:0]         decoded_data;
++
++  rle_decoder u_rle_decoder (
++    .clk       (clk),
++    .rst_n     (core_rst_n),
++    .scan_en   (scan_en),
++    .in_valid  (fifo_out_valid),
++    .in_ready  (fifo_out_ready),
++    .in_data   (fifo_out_data),
++    .out_valid (decoded_valid),
++    .out_ready (decoded_ready),
++    .out_data  (decoded_data)
++  );
++
+   code_filter u_filter (
+     .clk          (clk),
+     .rst_n        (core_rst_n),
+     .scan_en      (scan_en),
+-    .in_valid     (fifo_out_valid),
+-    .in_ready     (fifo_out_ready),
+-    .in_data      (fifo_out_data),
++    .in_valid     (decoded_valid),
++    .in_ready     (decoded_ready),
++    .in_data      (decoded_data),
+     .commit_ready (commit_ready),
+     .commit_done  (commit_done),
+     .shadow_lo    (shadow_lo),
