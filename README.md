@@ -39,6 +39,9 @@ measured it. Open items and their figures stand in `signoff/pending`.
 | Hold at SS and FF | no negative slack | -220 ps after a trial clock tree, not repaired | `runs/cts-trial.rst`, `4efd6bb` |
 | Setup and hold in `shift` | no negative slack | not measured | |
 | Global route overflow | none before detailed routing | 932 at placement | `runs/first-placement.rst`, `4efd6bb` |
+| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state`, `18c4d0e` |
+| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, but the written netlist keeps 16 tie cells on `scan_out` | `scripts/scan_flush.sh` on the trial placement, `18c4d0e` |
+| Final revision area | at most 56/52 of the base | 1.068 at synthesis (estimate) | `runs/rle-area.rst`, `b3d08fb` |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run (no GDS) | |
 
@@ -52,8 +55,11 @@ floorplan and scan check on the placed database, and placed setup timing in
 Open: the clock tree (hold repair does not converge yet, see
 `runs/cts-trial.rst`), the global-route overflow at the spine's south end,
 routing, GDS and every layout, timing and deck check that needs them, timing
-in `shift`, static IR drop, RTL freeze with the outline fixed, and the final
-revision (run-length encoded pages). CI takes longer than its 20-minute aim,
+in `shift`, static IR drop, the tie cells left on `scan_out` by the chain
+stitching, RTL freeze with the outline fixed, and the final revision. The
+final revision's run-length decoder exists as a patch in `eco/final/` whose
+area fits the outline at synthesis, but whose timing is not yet closed and
+which the top-level testbench has not yet run. CI takes longer than its 20-minute aim,
 mostly in synthesis, placement and the congestion estimate.
 
 ## Building and testing
