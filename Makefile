@@ -21,7 +21,7 @@ STAMPS := $(WORK_HOME)/stamps
 SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_LIBS CORNER \
 	ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL
 PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
-CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST
+CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
 ROUTE_SETTINGS :=
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
 LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
@@ -54,7 +54,7 @@ place: floorplan
 	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
 
 cts: place
-	$(call stage,cts,place,flow/pre_cts.tcl flow/post_cts.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
+	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
 
 route: cts
 	$(call stage,route,cts,,$(call config_lines,$(ROUTE_SETTINGS)),5_route.odb,do-route)

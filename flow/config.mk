@@ -56,6 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# clock gates are macro sinks to the tree builder, and 40 um clusters keep a leaf buffer near its gates
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -macro_clustering_max_diameter 40
 
 # routing
 export MIN_ROUTING_LAYER = M2

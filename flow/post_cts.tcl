@@ -27,23 +27,31 @@ proc driving_register {iterm} {
 
 # Each SRAM pin needs 50 ps of hold (55 ps derated) over 10 ps of uncertainty, against a register
 # whose clock-to-output is about 20 ps at the fast corner. The SRAM clock is therefore taken 60 ps
-# ahead of a register that drives it (address, else write data): from the first net up that
-# register's branch of the tree whose early arrival is that much earlier. Only nets above the
-# branch's last clock gate qualify, because the SRAM clock must never stop.
+# ahead of the earliest register that drives it: from the first net up that register's branch of
+# the tree whose early arrival is that much earlier. Address and write data sit behind different
+# clock gates, up to 100 ps apart, so every input is traced. Only nets above the branch's last
+# clock gate qualify, because the SRAM clock must never stop.
 set advance 60.0
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach {inst original} $::sram_clocks {
   set register ""
-  foreach pin {addr_in[0] wd_in[0] ce_in} {
-    if {$register eq ""} {
-      set register [driving_register [$inst findITerm $pin]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set candidate [driving_register $iterm]
+    if {$candidate eq ""} {
+      continue
+    }
+    set arrival [get_property [sta::find_pin [[$candidate findITerm CLK] getName]] arrival_min_rise]
+    if {$register eq "" || $arrival < $register_arrival} {
+      set register $candidate
+      set register_arrival $arrival
     }
   }
   set target $original
   if {$register ne ""} {
-    set register_arrival [get_property [sta::find_pin [[$register findITerm CLK] getName]] arrival_min_rise]
-
     # the branch from the register up to the root, each net with its driver
     set branch {}
     set net [[$register findITerm CLK] getNet]

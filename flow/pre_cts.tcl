@@ -10,5 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [expr {[llength $::sram_clocks] / 2}] SRAM clock pins held back from the tree"
 
+source flow/clock_gates.tcl
+
 # clock wires at M5 resistance rather than the platform's estimate
 set_wire_rc -clock -layer M5

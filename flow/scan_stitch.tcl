@@ -1,3 +1,31 @@
+# Drivers left with no load once scan_out leaves its tie. eliminate_dead_logic keeps tie cells,
+# and write_verilog would then give each scan_out bit a second driver.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains 16
@@ -51,49 +79,110 @@ proc net_of {block iterm name} {
   return $net
 }
 
-# scan flops with their domain and placement
-set flops {}
+# Serpentine position over the core in columns of equal width: up the even columns, down the odd
+proc serpentine_key {x y left width columns} {
+  set column [expr {min($columns - 1, max(0, int(($x - $left) * $columns / $width)))}]
+  if {$column % 2} {
+    set y [expr {-$y}]
+  }
+  return [list $column $y]
+}
+
+proc serpentine_compare {a b} {
+  foreach index {0 1} {
+    set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$difference != 0} {
+      return [expr {$difference < 0 ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+# Scan flops are grouped by the clock net at their pin. Before the tree, clock_gates.tcl gives a
+# gate whose registers span more than 60 um a copy in each 40 um tile of them, so such a net is
+# grouped by tile too, and a group becomes exactly one branch of the tree.
+set core [$block getCoreArea]
+set left [$core xMin]
+set width [$core dx]
+set tile [ord::microns_to_dbu 40.0]
+set nets [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  set clock [[$inst findITerm CLK] getNet]
+  set domain [clock_domain $clock]
   if {$domain eq ""} {
     utl::error FLW 920 "No clock port found behind scan flop [$inst getName]."
   }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $domain $x $y]
+  dict lappend nets [$clock getName] [list $inst $domain $x $y]
+}
+set groups [dict create]
+dict for {clock members} $nets {
+  set gated 0
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  set xs [lsort -integer [lmap flop $members {lindex $flop 2}]]
+  set ys [lsort -integer [lmap flop $members {lindex $flop 3}]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  foreach flop $members {
+    set key $clock
+    if {$gated && $span >= 1.5 * $tile} {
+      set column [expr {int(([lindex $flop 2] - $left) / $tile)}]
+      set row [expr {int(([lindex $flop 3] - [$core yMin]) / $tile)}]
+      set key "$clock $column $row"
+    }
+    dict lappend groups $key $flop
+  }
 }
 
-# Sixteen strips of equal count from west to east. Each chain runs north up the strip's west
-# half and back south down its east half, so that it starts and ends near the south pins, and
-# crosses between clk and hclk at most once.
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
-set lockups 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $total / $chains}] \
-    [expr {($chain + 1) * $total / $chains - 1}]]
-  set middle [lindex $strip [expr {[llength $strip] / 2}] 2]
-  set order {}
-  foreach domain {clk hclk} {
-    set up {}
-    set down {}
-    foreach flop $strip {
-      if {[lindex $flop 1] ne $domain} {
-        continue
-      }
-      if {[lindex $flop 2] < $middle} {
-        lappend up $flop
-      } else {
-        lappend down $flop
-      }
+# A shift path between two flops of one branch sees only the skew inside that branch, so chains
+# run through whole groups. Branches follow one serpentine over the core, clk before hclk, so
+# the order crosses between domains once.
+set ordered {}
+foreach domain {clk hclk} {
+  set keyed {}
+  dict for {clock members} $groups {
+    if {[lindex $members 0 1] ne $domain} {
+      continue
     }
-    lappend order {*}[lsort -integer -index 3 $up] {*}[lsort -integer -decreasing -index 3 $down]
+    set sum_x 0.0
+    set sum_y 0.0
+    set keyed_members {}
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 2]}]
+      set sum_y [expr {$sum_y + [lindex $flop 3]}]
+      lappend keyed_members [list [serpentine_key {*}[lrange $flop 2 3] $left $width $chains] $flop]
+    }
+    set count [llength $members]
+    set key [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $left $width $chains]
+    lappend keyed [list $key [lsort -command serpentine_compare -index 0 $keyed_members]]
   }
-  if {[llength $order] != [llength $strip]} {
-    utl::error FLW 921 "Chain $chain holds flops of a clock other than clk and hclk."
+  foreach group [lsort -command serpentine_compare -index 0 $keyed] {
+    foreach member [lindex $group 1] {
+      lappend ordered [lindex $member 1]
+    }
   }
+}
+set total [llength $ordered]
+set stitched 0
+dict for {clock members} $groups {
+  incr stitched [llength $members]
+}
+if {$total != $stitched} {
+  utl::error FLW 921 "Scan flops found of a clock other than clk and hclk."
+}
+
+# sixteen chains of equal count along that order
+set lockups 0
+set crossings 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lrange $ordered [expr {$chain * $total / $chains}] \
+    [expr {($chain + 1) * $total / $chains - 1}]]
 
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {[$port getNet] eq "NULL"} {
@@ -117,6 +206,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       incr lockups
     }
+    if {$previous ne "" && [[[lindex $previous 0] findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr crossings
+    }
     [$inst findITerm SI] connect $net
     set net [net_of $block [$inst findITerm QN] "scan_chain_${chain}_$position"]
     set previous $flop
@@ -125,7 +217,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # the chain's last output replaces the tie on scan_out
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
   $port disconnect
+  remove_dead_drivers $tie_net
   set output [odb::dbNet_create $block "scan_out_${chain}_buffered"]
   $port connect $output
   port_buffer $block $port "scan_out_buffer_$chain" $net $output
@@ -135,4 +229,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 eliminate_dead_logic
 
 puts "scan: $total flops in $chains chains of [expr {$total / $chains}] to\
-  [expr {($total + $chains - 1) / $chains}], $lockups lockup latches"
+  [expr {($total + $chains - 1) / $chains}], $lockups lockup latches,\
+  $crossings steps between clock branches"
