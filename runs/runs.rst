@@ -44,6 +44,15 @@ this folder gives the details.
      - not run
      - not run
      - 18,950 hold buffers when stopped
+   * - Clock tree, t6 (``cts-stitch.rst``)
+     - ``fbcf591``
+     - clock tree with repair
+     - -0.0004
+     - not recorded
+     - +7.8 (FF), +10.0 (SS)
+     - not run
+     - not run
+     - 2,041 hold buffers, 906 gate copies
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

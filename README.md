@@ -36,11 +36,12 @@ measured it. Open items and their figures stand in `signoff/pending`.
 | Utilization | 52% (base), scan-inserted netlist with taps | 52.05% (52.86% after placement repair) | `runs/first-placement.rst`, `4efd6bb` |
 | Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (not yet frozen) | `runs/first-placement.rst`, `4efd6bb` |
 | Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks | `runs/first-placement.rst`, `4efd6bb` |
-| Hold at SS and FF | no negative slack | -220 ps after a trial clock tree, not repaired | `runs/cts-trial.rst`, `4efd6bb` |
+| Hold at SS and FF | no negative slack | +7.8 ps (FF) and +10.0 ps (SS) after the clock tree and repair, 2,041 hold buffers, placement parasitics | `runs/cts-stitch.rst` run t6, `fbcf591` |
+| Setup after the clock tree, `func` | no negative slack | -0.0004 ps on one endpoint, placement parasitics | `runs/cts-stitch.rst` run t6, `fbcf591` |
 | Setup and hold in `shift` | no negative slack | not measured | |
 | Global route overflow | none before detailed routing | 932 at placement | `runs/first-placement.rst`, `4efd6bb` |
 | Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state`, `18c4d0e` |
-| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, but the written netlist keeps 16 tie cells on `scan_out` | `scripts/scan_flush.sh` on the trial placement, `18c4d0e` |
+| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, but the written netlist kept 16 tie cells on `scan_out`; the stitching removes them since `fbcf591`, not yet flushed again | `scripts/scan_flush.sh` on the trial placement, `18c4d0e` |
 | Final revision area | at most 56/52 of the base | 1.068 at synthesis (estimate) | `runs/rle-area.rst`, `b3d08fb` |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run (no GDS) | |
@@ -52,8 +53,10 @@ Closed: the testbench, mutant and coverage checks, both throughput goals, the
 floorplan and scan check on the placed database, and placed setup timing in
 `func` within the 5% bound of the period.
 
-Open: the clock tree (hold repair does not converge yet, see
-`runs/cts-trial.rst`), the global-route overflow at the spine's south end,
+Open: the clock tree stage in the committed flow (it converged in a scratch
+run with the committed scripts, `runs/cts-stitch.rst`, but insertion is still
+about 500 ps and one setup endpoint misses by less than a femtosecond), the
+global-route overflow at the spine's south end,
 routing, GDS and every layout, timing and deck check that needs them, timing
 in `shift`, static IR drop, the tie cells left on `scan_out` by the chain
 stitching, RTL freeze with the outline fixed, and the final revision. The
