@@ -62,8 +62,10 @@ in `shift`, static IR drop, the tie cells left on `scan_out` by the chain
 stitching, RTL freeze with the outline fixed, and the final revision. The
 final revision's run-length decoder exists as a patch in `eco/final/` whose
 area fits the outline at synthesis, but whose timing is not yet closed and
-which the top-level testbench has not yet run. CI takes longer than its 20-minute aim,
-mostly in synthesis, placement and the congestion estimate.
+which the top-level testbench has not yet run. CI takes longer than its 20-minute aim:
+a clean clone with an empty HOME passed all 8 steps in 33 minutes on 8 cores
+at commit `6df867c`, and in 30 minutes on 12 cores at `fbcf591` with the new
+chain stitching, mostly in synthesis, placement and the congestion estimate.
 
 ## Building and testing
 
