@@ -53,6 +53,15 @@ this folder gives the details.
      - not run
      - not run
      - 2,041 hold buffers, 906 gate copies
+   * - Final revision area (``rle-area.rst``)
+     - ``b3d08fb``
+     - synthesis of base and final
+     -
+     -
+     -
+     -
+     -
+     - 11,087.8 um2, 1.068 times the base
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
