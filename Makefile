@@ -22,7 +22,7 @@ SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_
 	ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL
 PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
-ROUTE_SETTINGS :=
+ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
 LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan utilization slvt-share scan-flush four-state clean
+.PHONY: synth floorplan place cts grt route final check-floorplan utilization slvt-share scan-flush four-state clock-skew clean
 
 synth:
 	$(call stage,synth,,$(RTL) $(SDC_FILE) $(CONSTRAINTS),echo "$(DONT_USE_CELLS)"; $(call config_lines,$(SYNTH_SETTINGS)),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -54,10 +54,13 @@ place: floorplan
 	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
 
 cts: place
-	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
+	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
 
-route: cts
-	$(call stage,route,cts,,$(call config_lines,$(ROUTE_SETTINGS)),5_route.odb,do-route)
+grt: cts
+	$(call stage,grt,cts,flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call stage,route,grt,,true,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,route,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds)
@@ -70,6 +73,12 @@ utilization slvt-share: place
 
 scan-flush: place
 	sh scripts/scan_flush.sh $(RESULTS)/3_place.odb $(WORK_HOME)/scan_flush
+
+# clock insertion and skew, one corner a session; SKEW_SPEF_SLOW and SKEW_SPEF_FAST give extracted parasitics
+SKEW_DB ?= 6_final.odb
+clock-skew:
+	$(ORFS) run CORNERS=slow SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_SLOW) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow
+	$(ORFS) run CORNERS=fast SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_FAST) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast
 
 four-state:
 	sh scripts/four_state.sh rtl $(WORK_HOME)/four_state
