@@ -53,6 +53,15 @@ this folder gives the details.
      - not run
      - not run
      - 2,041 hold buffers, 906 gate copies
+   * - Clock tree, SRAM buffers (``cts-sram-taps.rst``)
+     - ``e133edc``
+     - clock tree with repair
+     - -17.1 (3 clock-gate enables)
+     - -36.8 (flow's endpoint TNS)
+     - +10.0 (flow, both corners)
+     - not run
+     - not run
+     - 3,647 hold buffers, 907 gate copies
    * - Final revision area (``rle-area.rst``)
      - ``b3d08fb``
      - synthesis of base and final
