@@ -22,7 +22,7 @@ SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_
 	ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL
 PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
-ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL
+ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
 LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan utilization slvt-share scan-flush four-state clock-skew clean
+.PHONY: synth floorplan place cts grt route final check-floorplan utilization slvt-share scan-flush four-state clock-skew views signoff clean
 
 synth:
 	$(call stage,synth,,$(RTL) $(SDC_FILE) $(CONSTRAINTS),echo "$(DONT_USE_CELLS)"; $(call config_lines,$(SYNTH_SETTINGS)),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -57,7 +57,7 @@ cts: place
 	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
 
 grt: cts
-	$(call stage,grt,cts,flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt)
+	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt)
 
 route: grt
 	$(call stage,route,grt,,true,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -79,6 +79,27 @@ SKEW_DB ?= 6_final.odb
 clock-skew:
 	$(ORFS) run CORNERS=slow SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_SLOW) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow
 	$(ORFS) run CORNERS=fast SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_FAST) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast
+
+# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC
+views: final
+	$(ORFS) run CORNERS=slow VIEWS_DIR=$(abspath $(WORK_HOME))/views RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run CORNERS=fast VIEWS_DIR=$(abspath $(WORK_HOME))/views RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=views_fast
+
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own scripts.
+# Each script runs even when one before it fails; the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/spu-base
+SIGNOFF_CORES ?= $(NUM_CORES)
+signoff: final
+	@status=0; \
+	signoff run signoff/spu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory utilization slvt-share CHECK_DB=$(abspath $(RESULTS))/6_final.odb || status=1; \
+	slow=$$(find $(abspath $(SIGNOFF_OUT)) -name '*slow*.spef' | head -n 1); \
+	fast=$$(find $(abspath $(SIGNOFF_OUT)) -name '*fast*.spef' | head -n 1); \
+	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "clock skew: FAIL, no extracted parasitics from the sign-off run"; status=1; \
+	else $(MAKE) --no-print-directory clock-skew SKEW_DB=6_final.odb SKEW_SPEF_SLOW=$$slow SKEW_SPEF_FAST=$$fast || status=1; fi; \
+	sh scripts/scan_flush.sh $(RESULTS)/6_final.odb $(WORK_HOME)/scan_flush_final || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status
 
 four-state:
 	sh scripts/four_state.sh rtl $(WORK_HOME)/four_state

@@ -62,6 +62,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
 
 # final
