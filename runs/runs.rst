@@ -62,6 +62,24 @@ this folder gives the details.
      - not run
      - not run
      - 3,647 hold buffers, 907 gate copies
+   * - Global route, stock adjustments (``first-route.rst``)
+     - ``e133edc``
+     - global route, stopped after 16 rounds
+     - not timed
+     -
+     -
+     - 2,113 after 15 rounds
+     - not run
+     -
+   * - Global route, layer adjustments (``first-route.rst``)
+     - ``2bfe915``
+     - global route with repair
+     - -103.0 (flow), -251.2 (closing report)
+     - -20,140 (closing report)
+     - -57.9 (flow, both corners)
+     - 0
+     - not run
+     - +0.9% in repair, 1,016 slew buffers
    * - Final revision area (``rle-area.rst``)
      - ``b3d08fb``
      - synthesis of base and final
@@ -74,3 +92,11 @@ this folder gives the details.
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
+
+At ``2bfe915`` a whole ``signoff run`` was started by mistake by ``make -n
+signoff`` (make runs a recipe line that calls ``$(MAKE)`` even under ``-n``)
+while the flow stood at global routing. Every check that needs the routed
+database errored on the missing file, and its record was not kept. It showed
+that the ``[power]`` workload named no run of the bench (fixed to
+``test=workload,seed=1``), and that all 10 gate-level runs pass on the
+synthesized netlist.

@@ -72,4 +72,4 @@ from = ["u_regs.u_slave.request_*", "u_regs.u_register_file.response*"]
 reason = "held steady while the handshake is open, and captured through a clock gate that the synchronized handshake opens"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

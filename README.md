@@ -9,39 +9,43 @@ per cycle. It is implemented flat as the level `spu` on ASAP7 at 1.0 GHz with
 18 SRAM macros, in one outline that the base revision and the final revision
 (run-length encoded code pages) share.
 
-![Placed base revision](runs/place.png)
+![Base revision at global route](runs/route-global.png)
 
-The picture is the placed base revision (cells in blue, flip-flops darker,
-SRAMs grey), from the run recorded in `runs/first-placement.rst`.
+The picture is the base revision after global routing and its repairs (cells
+in blue, flip-flops darker, clock cells red, SRAMs grey), from the run
+recorded in `runs/first-route.rst`.
 
 ## Status
 
-The base revision is **not signed off**. The RTL, the testbench, the reference
-model, the constraints and the flow through global placement are in place, and
-placed setup timing in `func` is met. The layout has not yet been carried
-through the clock tree and routing, so every layout, timing and deck check of
-the sign-off command is open, and the RTL is not frozen. The table gives
-each target against what has been measured, with the run and commit that
-measured it. Open items and their figures stand in `signoff/pending`.
+The base revision is **not signed off**. The RTL, the testbench, the
+reference model and the constraints are in place, and the committed flow has
+carried the base revision through the clock tree and global routing with no
+overflow. Detailed routing, GDS and the whole sign-off run are not done at
+this commit, so every layout, timing and deck check of the sign-off command
+is still open, and the RTL is not frozen. The table gives each target
+against what has been measured, with the run and commit that measured it.
+Open items and their figures stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lookup throughput | at least 750 bounds per kcycle | 750.0 | testbench `test=workload,seed=1`, `8d646f3` |
 | Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | testbench `test=workload,seed=1`, `8d646f3` |
 | Testbench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench`, `8d646f3` |
+| Gate-level runs on the synthesized netlist | every run passes | 10 of 10 runs pass from three random starts and from all ones | `signoff run` without a routed database (its layout checks could not run), `2bfe915` |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, `8d646f3` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | `signoff run --only coverage`, `8d646f3` |
 | Synthesized cells | about 48,000 planned | 78,937 with six lanes (plan corrected, see `runs/lane-sizing.rst`) | `runs/first-placement.rst`, `4efd6bb` |
 | SLVT share | at most 32% of cells | 14.2% after synthesis, 8.4% placed | `runs/first-placement.rst`, `4efd6bb` |
 | Utilization | 52% (base), scan-inserted netlist with taps | 52.05% (52.86% after placement repair) | `runs/first-placement.rst`, `4efd6bb` |
 | Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (not yet frozen) | `runs/first-placement.rst`, `4efd6bb` |
-| Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks | `runs/first-placement.rst`, `4efd6bb` |
-| Hold at SS and FF | no negative slack | +7.8 ps (FF) and +10.0 ps (SS) after the clock tree and repair, 2,041 hold buffers, placement parasitics | `runs/cts-stitch.rst` run t6, `fbcf591` |
-| Setup after the clock tree, `func` | no negative slack | -0.0004 ps on one endpoint, placement parasitics | `runs/cts-stitch.rst` run t6, `fbcf591` |
+| Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks; -17.1 ps after the tree (3 clock-gate enables); -103.0 ps after repair at global route, -251.2 ps in the stage's closing report | `runs/first-placement.rst`, `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
+| Hold at SS and FF | no negative slack | +10.0 ps after the tree (3,647 hold buffers, placement parasitics); -57.9 ps after repair at global route (flow, both corners loaded), -5.2 ps at FF in a session of its own | `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
 | Setup and hold in `shift` | no negative slack | not measured | |
-| Global route overflow | none before detailed routing | 932 at placement | `runs/first-placement.rst`, `4efd6bb` |
+| Global route overflow | none before detailed routing | 0 (layer adjustments by layer; 2,113 after 15 rounds with the stock ones) | `runs/first-route.rst`, `2bfe915` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,585 at global route (60.4% of tracks) | `runs/first-route.rst`, `2bfe915` |
+| Clock insertion and spread | measured (no limit) | `clk` 326.5 to 578.9 ps at SS, spread 252.4 ps (placement parasitics, an estimate) | `make clock-skew SKEW_DB=4_cts.odb`, `e133edc` |
 | Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state`, `18c4d0e` |
-| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, but the written netlist kept 16 tie cells on `scan_out`; the stitching removes them since `fbcf591`, not yet flushed again | `scripts/scan_flush.sh` on the trial placement, `18c4d0e` |
+| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, 1,734 cycles, on the placed database | `scripts/scan_flush.sh` on `3_place.odb`, flow of `fbcf591` |
 | Final revision area | at most 56/52 of the base | 1.068 at synthesis (estimate) | `runs/rle-area.rst`, `b3d08fb` |
 | Static IR drop | at most 3% per rail | not measured | |
 | DRC and LVS | clean | not run (no GDS) | |
@@ -49,23 +53,29 @@ measured it. Open items and their figures stand in `signoff/pending`.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the testbench, mutant and coverage checks, both throughput goals, the
-floorplan and scan check on the placed database, and placed setup timing in
-`func` within the 5% bound of the period.
+Closed: the testbench, mutant and coverage checks, both throughput goals,
+the gate-level runs on the synthesized netlist, the floorplan and scan check
+on the placed database, placed setup timing in `func` within the 5% bound of
+the period, the scan flush on the placed database, and global routing
+without overflow.
 
-Open: the clock tree stage in the committed flow (it converged in a scratch
-run with the committed scripts, `runs/cts-stitch.rst`, but insertion is still
-about 500 ps and one setup endpoint misses by less than a femtosecond), the
-global-route overflow at the spine's south end,
-routing, GDS and every layout, timing and deck check that needs them, timing
-in `shift`, static IR drop, the tie cells left on `scan_out` by the chain
-stitching, RTL freeze with the outline fixed, and the final revision. The
-final revision's run-length decoder exists as a patch in `eco/final/` whose
-area fits the outline at synthesis, but whose timing is not yet closed and
-which the top-level testbench has not yet run. CI takes longer than its 20-minute aim:
-a clean clone with an empty HOME passed all 8 steps in 33 minutes on 8 cores
-at commit `6df867c`, and in 30 minutes on 12 cores at `fbcf591` with the new
-chain stitching, mostly in synthesis, placement and the congestion estimate.
+Open: detailed routing (started on `2bfe915`'s global route, not finished at
+this commit), GDS and every layout, timing and deck check that needs them;
+setup after global route, where the worst paths run from the core reset
+register to the clock gates' enables (`runs/first-route.rst`); the hold left
+at SRAM read registers; the M6 crossings over the innermost columns, 27%
+above the plan's budget; clock insertion of about 520 ps; timing in `shift`;
+static IR drop; RTL freeze with the outline fixed; and the final revision.
+The final revision's run-length decoder exists as a patch in `eco/final/`
+whose area fits the outline at synthesis, but whose timing is not yet closed
+and which the top-level testbench has not yet run. CI takes longer than its
+20-minute aim: a clean clone with an empty HOME passed all 8 steps in 33
+minutes on 8 cores at commit `6df867c`, and in 30 minutes on 12 cores at
+`fbcf591`.
+
+Global routing at this size takes over two hours at 4 threads, most of it in
+the flow's timing repair; detailed routing at 14 threads needed over 40 GB of
+memory in its first round.
 
 ## Building and testing
 
@@ -85,7 +95,13 @@ that database, and the floorplan and scan check.
 
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route` and `make final`. `build/` may be a link to a cache folder.
+`make grt`, `make route` and `make final`. `build/` may be a link to a cache
+folder. `make views` writes the hand-off views (GDS, abstract LEF, Liberty
+for each corner, netlist, SPEF, SDC) one corner a session, and `make signoff`
+builds everything to GDS, runs the sign-off command with `--record` and then
+the project's own scripts: utilization, SLVT share, clock skew on the
+extracted parasitics, the scan flush on the routed database and the
+four-state run. Neither has yet been run to its end.
 
 ## Repository
 
@@ -96,7 +112,7 @@ inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
 | `model/` | The Python reference model and its tests |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the floorplan, pin, power grid, scan and clock tree scripts |
-| `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check) |
+| `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check, scan flush, four-state run, clock skew, views) |
 | `signoff/` | The sign-off configuration, the specification's limits and the open items |
 | `doc/` | Specification, interface, integration notes and the design review |
 | `runs/` | Run table, run records and the layout picture |
