@@ -152,3 +152,17 @@ The worst hold endpoints are SRAM read data registers
 (``g_bank[11].u_bank.rd_data[*]``, -5.2 ps at the fast corner in the
 separate session): global-route parasitics put 140 ps on the clock net
 ``clkbuf_leaf_241_clk`` at FF, where the placement estimate had 46 ps.
+
+Detailed routing
+----------------
+
+``make route NUM_CORES=14`` on this global route. The first round took
+about 70 minutes and ended with::
+
+   [INFO DRT-0199]   Number of violations = 88852.
+
+Its memory rose to about 40 GB during the first round, so a 32 GB swap file
+was added to the machine while it ran; the second round then held about
+42 GB. The second round took about 50 minutes for its first 30%. The run was
+still in its second round when these figures were written, so there is no
+routed database, DRC count or extracted timing from it yet.
