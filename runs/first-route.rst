@@ -157,12 +157,12 @@ Detailed routing
 ----------------
 
 ``make route NUM_CORES=14`` on this global route. The first round took
-about 70 minutes and ended with::
+55 minutes 35 seconds (11 h 55 min of CPU time) and ended with::
 
    [INFO DRT-0199]   Number of violations = 88852.
 
-Its memory rose to about 40 GB during the first round, so a 32 GB swap file
-was added to the machine while it ran; the second round then held about
-42 GB. The second round took about 50 minutes for its first 30%. The run was
+Its memory rose to about 40 GB during the first round (peak 42.5 GB), so a
+32 GB swap file was added to the machine while it ran. The second round
+reached 30% after 25 minutes, at 45.9 GB. The run was
 still in its second round when these figures were written, so there is no
 routed database, DRC count or extracted timing from it yet.
