@@ -163,6 +163,8 @@ Detailed routing
 
 Its memory rose to about 40 GB during the first round (peak 42.5 GB), so a
 32 GB swap file was added to the machine while it ran. The second round
-reached 30% after 25 minutes, at 45.9 GB. The run was
-still in its second round when these figures were written, so there is no
-routed database, DRC count or extracted timing from it yet.
+reached 30% after 25 minutes, at 45.9 GB, and 80% after about 65 minutes,
+with the count of violations down to 39,009 (the router's "Completing 80%"
+line). The run was still in its second round when these figures were
+written, so there is no routed database, final DRC count or extracted timing
+from it yet.
