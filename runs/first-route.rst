@@ -165,6 +165,7 @@ Its memory rose to about 40 GB during the first round (peak 42.5 GB), so a
 32 GB swap file was added to the machine while it ran. The second round
 reached 30% after 25 minutes, at 45.9 GB, and 80% after about 65 minutes,
 with the count of violations down to 39,009 (the router's "Completing 80%"
-line). The run was still in its second round when these figures were
-written, so there is no routed database, final DRC count or extracted timing
-from it yet.
+and "Completing 90%" lines). It was stopped at 90% of the second round, after
+2 h 20 min, to free the machine for the CI run before the work landed, so
+there is no routed database, final DRC count or extracted timing from it.
+The next run restarts detailed routing from the kept global route.

@@ -80,6 +80,15 @@ this folder gives the details.
      - 0
      - not run
      - +0.9% in repair, 1,016 slew buffers
+   * - Detailed route (``first-route.rst``)
+     - ``2bfe915``
+     - detailed route, stopped at 90% of round 2
+     - not timed
+     -
+     -
+     - 0 (global route)
+     - 88,852 after round 1, 39,009 in round 2
+     -
    * - Final revision area (``rle-area.rst``)
      - ``b3d08fb``
      - synthesis of base and final

@@ -48,6 +48,7 @@ Open items and their figures stand in `signoff/pending`.
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, 1,734 cycles, on the placed database | `scripts/scan_flush.sh` on `3_place.odb`, flow of `fbcf591` |
 | Final revision area | at most 56/52 of the base | 1.068 at synthesis (estimate) | `runs/rle-area.rst`, `b3d08fb` |
 | Static IR drop | at most 3% per rail | not measured | |
+| Detailed-route violations | none | 88,852 after the first round, 39,009 at 90% of the second when stopped | `runs/first-route.rst`, `2bfe915` |
 | DRC and LVS | clean | not run (no GDS) | |
 
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
@@ -59,8 +60,8 @@ on the placed database, placed setup timing in `func` within the 5% bound of
 the period, the scan flush on the placed database, and global routing
 without overflow.
 
-Open: detailed routing (started on `2bfe915`'s global route, not finished at
-this commit), GDS and every layout, timing and deck check that needs them;
+Open: detailed routing (run on `2bfe915`'s global route and stopped at 90%
+of its second round with 39,009 violations, `runs/first-route.rst`), GDS and every layout, timing and deck check that needs them;
 setup after global route, where the worst paths run from the core reset
 register to the clock gates' enables (`runs/first-route.rst`); the hold left
 at SRAM read registers; the M6 crossings over the innermost columns, 27%
