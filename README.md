@@ -70,9 +70,9 @@ static IR drop; RTL freeze with the outline fixed; and the final revision.
 The final revision's run-length decoder exists as a patch in `eco/final/`
 whose area fits the outline at synthesis, but whose timing is not yet closed
 and which the top-level testbench has not yet run. CI takes longer than its
-20-minute aim: a clean clone with an empty HOME passed all 8 steps in 33
-minutes on 8 cores at commit `6df867c`, and in 30 minutes on 12 cores at
-`fbcf591`.
+20-minute aim: a clean clone with an empty HOME passed all 8 steps in 29
+minutes (1,725 s) on 14 cores at commit `f0f4c73`, and before that in 33
+minutes on 8 cores at `6df867c` and 30 minutes on 12 cores at `fbcf591`.
 
 Global routing at this size takes over two hours at 4 threads, most of it in
 the flow's timing repair; detailed routing at 14 threads needed over 40 GB of
