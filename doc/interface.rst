@@ -308,6 +308,26 @@ In a plain beat, code lanes 0 to count are valid. The block buffers at least
 128 beats ahead of the filter and takes one beat per cycle while the buffer
 has room.
 
+A run-length encoded beat holds count + 1 code-and-run pairs, for a count of
+0 to 7, and pairs above the count are ignored. The run field holds the length
+of the run less one, so every pair stands for 1 to 65,536 copies of its code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``code_tdata``
+     - Field
+     - Meaning
+   * - ``32*j+15:32*j``
+     - code
+     - Code of pair ``j``, for ``j`` from 0 to 7
+   * - ``32*j+31:32*j+16``
+     - run
+     - Run length less one
+
+A page is the sequence of beats up to and including the beat with
+``code_tlast``.
+
 Bitmap
 ------
 
@@ -324,6 +344,38 @@ beat's ``code_tlast``.
 
 With ``bmp_tready`` high the block sends one bitmap beat per cycle. With it
 low the code buffer fills, and ``code_tready`` falls when it is full.
+
+Run-length decoding
+~~~~~~~~~~~~~~~~~~~
+
+The base revision answers every run-length encoded beat as unsupported. The
+final revision decodes run-length encoded pages ahead of the filter. The
+pairs of a page are expanded in order into one sequence of codes, and that
+sequence is packed into decoded beats of sixteen codes across code beat
+boundaries. Each decoded beat is filtered as a plain beat with its count.
+Every decoded beat of a page except the last holds sixteen codes
+(``bmp_tuser`` equal to 15). The last holds the remaining 1 to 16 codes, has
+``bmp_tuser[3:0]`` equal to their number less one, and carries
+``bmp_tlast``. ``bmp_tuser[4]`` is 0 on every decoded beat. Every pair adds
+at least one code, so the beat with ``code_tlast`` always leaves a decoded
+beat to carry ``bmp_tlast``.
+
+For example, a page of two code beats, the first with the single pair (code
+A, run field 19) and the second with the single pair (code B, run field 11)
+and ``code_tlast``, gives two bitmap beats. The first holds sixteen codes A.
+The second holds four codes A and twelve codes B, and has ``bmp_tuser`` equal
+to 15 and ``bmp_tlast`` set.
+
+A plain or unsupported beat first closes any codes gathered from earlier
+run-length encoded beats of its page into a decoded beat of 1 to 16 codes
+without ``bmp_tlast``, and is then answered as on its own. Codes after it
+start a new decoded beat.
+
+The block decodes at most sixteen codes per cycle. With ``bmp_tready`` high
+it takes a code beat or sends a decoded beat in every cycle in which it holds
+codes, apart from one cycle before it closes a partial decoded beat ahead of
+a plain or unsupported beat. A page of N code beats that gives M bitmap beats
+therefore passes in at most N + M cycles.
 
 Registers
 ---------
@@ -415,11 +467,20 @@ clears it, the bit stays set.
 A commit copies the four shadow ranges to the active set. It waits until no
 side is armed and the filter is at a page boundary, which holds after reset
 and after a beat with ``code_tlast`` has been filtered, until the next beat is
-filtered. The copy then takes one cycle in which no beat is filtered, so that
-every beat of a page uses one range set. STATUS bit 2 is set from the write
-of COMMIT until the copy. A COMMIT write that arrives in the cycle of a copy
-leaves a second commit pending. Writes to the shadow registers while a commit is
-pending are included in it if they arrive before the copy.
+filtered. A commit is therefore never held up by an idle code stream between
+pages or before the first beat after reset. One written in mid page waits for
+that page's last beat, however long the stream pauses. The copy then takes
+one cycle in which no beat is filtered, so that every beat of a page uses one
+range set. STATUS bit 2 is set from the write of COMMIT until the copy. A
+COMMIT write that arrives in the cycle of a copy leaves a second commit
+pending. Writes to the shadow registers while a commit is pending are included
+in it if they arrive before the copy.
+
+A result with a status other than 0 does not cancel a pending commit. Once no
+side is armed, the commit copies the shadow limits as they stand, with the old
+limit on every side that failed, and BIND_ERROR shows which sides those are.
+To keep a partly loaded set out of the filter, software waits for STATUS bit 3
+to clear and reads BIND_ERROR before it writes COMMIT.
 
 AHB-Lite transfers
 ------------------

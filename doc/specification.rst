@@ -26,14 +26,19 @@ Revisions
 ---------
 
 Two revisions share one outline and one pin placement. The base revision
-answers a run-length-encoded (RLE) code page with one bitmap beat that carries
-the unsupported flag. The final revision adds an RLE expander between the code
+answers every beat of a run-length-encoded (RLE) code page with a bitmap beat
+that carries the unsupported flag. The final revision adds an RLE expander between the code
 buffer and the filter. It takes up to eight code-and-run pairs per beat and
-expands them to at most sixteen codes per cycle. The final is built from the
-base RTL by a patch, on the base floorplan, with the outline and every pin's
-layer and location frozen. The format field of ``code_tuser`` and the
-unsupported flag of ``bmp_tuser`` are present in the base, so the port list is
-the same in both revisions.
+expands them to at most sixteen codes per cycle. A run field holds the run
+length less one, so no pair is empty, and the codes of a page are packed into
+beats of sixteen across code beats. Every bitmap beat of a decoded page
+except its last therefore carries sixteen codes, whatever the split into code
+beats, which gives the downstream combiner a fixed row alignment. The
+Interface document gives the format in section Code stream and the rules in
+section Bitmap. The final is built from the base RTL by a patch, on the base
+floorplan, with the outline and every pin's layer and location frozen. The
+format field of ``code_tuser`` and the unsupported flag of ``bmp_tuser`` are
+present in the base, so the port list is the same in both revisions.
 
 One sign-off configuration covers both revisions through the variable
 ``revision`` (``base`` or ``final``). The mode names (``func``, ``shift``),
@@ -207,7 +212,8 @@ the 16 fences. An entry is on the near side of the bound when it is below the
 key for the lower bound, or not above the key for the upper and prefix upper
 bounds. Every other entry is on the far side. The fence compare picks the last
 bank ``b`` whose entry 0 is on the near side. When no bank qualifies, the bound
-is code 0 and is returned at once. Otherwise entry 0 of bank ``b`` is on the
+is code 0 and is returned at once, with its exact and matched fields taken
+from the fence compare of bank 0. Otherwise entry 0 of bank ``b`` is on the
 near side and entry 0 of bank ``b+1`` on the far side (for bank 15, the end of
 the page), so the bound is one of the positions 1 to 256 of bank ``b``.
 Position 256 stands for entry 0 of the next bank, or code 4,096 in bank 15. No
@@ -228,7 +234,8 @@ the nearest entry known to be on the far side. They start from the job's two
 fence values, ``d`` of entry 0 of bank ``b`` and ``d`` of entry 0 of bank
 ``b+1`` (0 for bank 15). A probe on the far side replaces ``d_hi`` and a probe
 on the near side replaces ``d_lo``. After the eighth step the result fields
-follow from them.
+follow from them. A bound at position 256 takes its fields from the fence
+value of bank ``b+1`` alone, because the search never reads that entry.
 
 .. list-table::
    :header-rows: 1
@@ -786,10 +793,22 @@ allows it 56 / 52 = 1.077 times the base's standard-cell area, 7.7% more.
 Growth from 48,000 to 52,000 cells would be 8.3% and land at 56.3% (R9). The
 RLE expander therefore has a budget of 7.5% of the base's standard-cell area,
 which places the final at 52% × 1.075 = 55.9%. Its RTL is synthesized before
-RTL freeze to confirm the budget. At the estimate the budget is about
-640 µm² of cells, and the base floorplan leaves its room beside the filter
-in the spine's south half from the start, so that the final moves neither the
-filter nor the code buffer.
+RTL freeze to confirm the budget. At the estimate the budget was about
+640 µm² of cells, and at the base's synthesized area it is 778 µm². The base
+floorplan leaves this room beside the filter in the spine's south half from
+the start, so that the final moves neither the filter nor the code buffer.
+
+Packing across code beats needs storage for the codes that spill into the
+next decoded beat, which the budget must cover. The expander (``rle_decoder``)
+has three registers. The next register holds a code beat with the end of
+each pair within that beat (20 bits a pair), summed from the run fields as
+the beat enters. The current register holds the codes of a beat whose runs
+reach past the decoded beat being built, with the end of each pair relative
+to that beat (21 bits, signed). The output register holds the decoded beat
+and its fill. A pair of the next beat takes the lane slot of a spent pair of
+the current beat, so each lane selects among eight pairs rather than sixteen.
+The synthesized area against the budget is kept in the run record Area of
+the run-length decoder before RTL freeze.
 
 Routing across the wings
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -231,11 +231,57 @@ class ReviewR7(unittest.TestCase):
         self.assertEqual(self.registers.read(lo_address(2))[0], 5)
         self.assertEqual(self.status(), 0)
 
+    def test_failed_bound_ends_the_commit(self):
+        self.registers.write(lo_address(1), 64)
+        self.registers.write(hi_address(1), 512)
+        self.registers.write(bind_lo_address(1), (1 << 31) | 0x66)
+        self.registers.write(bind_hi_address(1), (1 << 31) | 0x67)
+        self.registers.write(REG_COMMIT, 1)
+        self.spu.result_leaves(Result(0x66, OP_LOWER, STATUS_NO_PAGE, 0, 0, 0))
+        self.spu.filter.idle()
+        self.assertEqual(self.status(), 0xC)
+        self.assertEqual(self.registers.read(REG_BIND_ERROR)[0], 0x4)
+
+        self.spu.result_leaves(Result(0x67, OP_UPPER, STATUS_OK, 0, 0, 3100))
+        self.spu.filter.idle()
+        self.assertEqual(self.status(), 0)
+        self.assertEqual(self.registers.ranges()[1], (64, 3100))
+        self.assertEqual(self.registers.read(REG_BIND_ERROR)[0], 0x4)
+
     def test_result_before_arming(self):
         self.spu.result_leaves(Result(0x55, OP_LOWER, STATUS_OK, 0, 0, 300))
         self.registers.write(bind_lo_address(3), (1 << 31) | 0x55)
         self.assertEqual(self.registers.read(lo_address(3))[0], 0)
         self.assertEqual(self.status(), 0x8)
+
+
+class BankHeads(unittest.TestCase):
+    def setUp(self):
+        self.entries = random_page(random.Random(11), duplicates=0)
+        self.page = loaded(self.entries)
+
+    def check(self, literal, op, code, exact, matched):
+        result = self.page.lookup(Lookup(literal, 16, op, 5))
+        self.assertEqual(result, Result(5, op, STATUS_OK, exact, matched, code))
+        self.assertEqual(self.page.bank_search(literal, op), code)
+
+    def test_entry_zero_of_every_bank(self):
+        for bank in range(BANKS):
+            head = self.entries[bank * ROWS]
+            after = common_bytes(self.entries[bank * ROWS + 1], head)
+            self.check(head, OP_LOWER, bank * ROWS, 1, 16)
+            self.check(head, OP_UPPER, bank * ROWS + 1, 1, after)
+            self.check(head, OP_PREFIX_UPPER, bank * ROWS + 1, 1, after)
+            if bank > 0:
+                self.assertEqual(self.page.fence_pick(head, OP_LOWER), bank - 1)
+
+    def test_past_the_last_entry(self):
+        last = self.entries[ENTRIES - 1]
+        above = int_to_word(int.from_bytes(last, "big") + 1)
+        self.check(last, OP_UPPER, ENTRIES, 1, 0)
+        self.check(last, OP_PREFIX_UPPER, ENTRIES, 1, 0)
+        for op in (OP_LOWER, OP_UPPER, OP_PREFIX_UPPER):
+            self.check(above, op, ENTRIES, 0, 0)
 
 
 class Lookups(unittest.TestCase):

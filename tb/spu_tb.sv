@@ -1272,6 +1272,78 @@ module spu_tb;
     drain();
   endtask
 
+  // checks the reference on lookups whose outcome is known before queueing them
+  function automatic void queue_checked(word_t literal, int length, int op, bit hit, bit past_end);
+    logic [159:0] request = make_lookup(literal, length, op);
+    logic [47:0]  expected = lookup_result(request);
+    int           code = int'(expected[12:0]);
+    bit           missed;
+
+    if (op < 3 && page_valid) begin
+      missed = !expected[18];
+      if (op == 0) missed |= expected[17:13] != 5'(length) || page[code] != pad_key(literal, length, 0);
+      if (hit && missed) begin
+        fail($sformatf("reference misses the entry for %s: %s", describe_lookup(request), describe_result(expected)));
+      end
+      if (past_end && (code != ENTRIES || expected[17:13] != 5'd0)) begin
+        fail($sformatf("reference gives no code 4096 for %s: %s", describe_lookup(request), describe_result(expected)));
+      end
+    end
+    lookup_queue.push_back(request);
+  endfunction
+
+  // literals equal to entry 0 of each bank, which the search never reads, and literals past the last entry
+  task automatic queue_bank_heads();
+    word_t literal;
+    int    length;
+
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < BANKS; bank++) begin
+      literal = page[bank * ROWS];
+      length = 16;
+      while (length > 0 && byte_of(literal, length - 1) == 8'h00) length--;
+      for (int op = 0; op < 3; op++) begin
+        queue_checked(literal, 16, op, 1, 0);
+        queue_checked(garble(literal, length), length, op, 1, 0);
+      end
+      queue_checked(literal, 16, $urandom_range(7, 3), 0, 0);
+    end
+
+    literal = page[ENTRIES - 1];
+    queue_checked(literal, 16, 1, 1, 1);
+    queue_checked(literal, 16, 2, 1, 1);
+    if (literal != '1) begin
+      for (int op = 0; op < 3; op++) queue_checked(literal + 128'd1, 16, op, 0, 1);
+      queue_checked('1, 16, 0, 0, 1);
+    end
+  endtask
+
+  task automatic queue_code_page(int count, bit ends_page);
+    code_beat_t beat;
+
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) begin
+      beat = random_code_beat();
+      beat.last = ends_page && index == count - 1;
+      code_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic write_limits(logic [15:0] limits [8]);
+    /*verilator unroll_disable*/
+    for (int side = 0; side < 8; side++) begin
+      void'(ahb_push(ACCESS_WRITE, 1, range_address(side / 2, side % 2), 3'd2, {16'($urandom), limits[side]}));
+    end
+    ahb_sync();
+  endtask
+
+  task automatic reg_expect(logic [9:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if (data != value) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, value));
+  endtask
+
   task automatic test_operators();
     int indices [$];
 
@@ -1330,6 +1402,7 @@ module spu_tb;
         lookup_queue.push_back(make_lookup(text_word("ap"), 2, 2));
       end
       code_auto = 1;
+      queue_bank_heads();
       queue_fence_sweep();
       sweep_page(indices);
     end
@@ -1618,9 +1691,51 @@ module spu_tb;
     logic [9:0]  unmapped [9] = '{10'h00C, 10'h010, 10'h020, 10'h03C, 10'h0A0, 10'h0FC, 10'h100, 10'h200, 10'h3FC};
     int          sizes [4] = '{0, 1, 3, 4};
     code_beat_t  beat;
+    logic [15:0] limits [8];
+    logic [47:0] bound;
 
-    // map and reset values
+    // reset values
     reg_check_all();
+
+    // a commit after reset, before any code beat, lands at once
+    limits = '{16'd100, 16'd3000, 16'd0, 16'd4096, 16'd2048, 16'd2049, 16'd4000, 16'hFFFF};
+    write_limits(limits);
+    reg_write(REG_COMMIT, 32'd1);
+    commit_wait();
+    reg_check_all();
+    reg_expect(active_address(0, 1), 32'd3000, "commit before the first code beat");
+    queue_code_page(6, 1);
+    drain();
+
+    // a commit between two pages
+    limits = '{16'd1000, 16'd1500, 16'd200, 16'd4200, 16'd0, 16'd0, 16'd3500, 16'd3600};
+    write_limits(limits);
+    reg_write(REG_COMMIT, 32'd1);
+    commit_wait();
+    reg_check_all();
+    reg_expect(active_address(0, 0), 32'd1000, "commit between pages");
+    queue_code_page(6, 1);
+    drain();
+
+    // a commit in mid page takes effect after the page's last beat
+    queue_code_page(4, 0);
+    drain();
+    limits = '{16'd0, 16'd2100, 16'd2100, 16'd4200, 16'd50, 16'd60, 16'd0, 16'd4096};
+    write_limits(limits);
+    reg_write(REG_COMMIT, 32'd1);
+    reg_check_all();
+    queue_code_page(4, 0);
+    drain();
+    reg_check_all();
+    reg_expect(active_address(0, 0), 32'd1000, "commit in mid page");
+    queue_code_page(1, 1);
+    commit_wait();
+    reg_check_all();
+    queue_code_page(6, 1);
+    drain();
+    reg_check_all();
+
+    // map
     /*verilator unroll_disable*/
     foreach (unmapped[position]) begin
       reg_check(unmapped[position]);
@@ -1808,6 +1923,36 @@ module spu_tb;
     reg_check_all();
     code_auto = 1;
     wait_cycles(200);
+    drain();
+
+    // a bound that fails on a short page disarms its side, and the commit copies the shadow limits as they stand
+    reg_write(REG_BIND_ERROR, 32'h0000_00FF);
+    reg_write(range_address(1, 0), 32'd64);
+    reg_write(range_address(1, 1), 32'd512);
+    first_tag = next_tag;
+    bind_side(1, 0, first_tag);
+    bind_side(1, 1, first_tag + 24'd1);
+    reg_write(REG_COMMIT, 32'd1);
+    build_random_page(3, 20);
+    queue_page(100, 100);
+    wait_load(1);
+    lookup_queue.push_back(make_lookup(random_word(), 16, 0));
+    drain();
+    reg_check_all();
+    reg_expect(REG_STATUS, 32'h0000_000C, "commit after the failed bound");
+    build_random_page(3, 20);
+    load_page();
+    lookup_bank = 12;
+    lookup_queue.push_back(workload_lookup());
+    lookup_bank = -1;
+    bound = lookup_result(lookup_queue[$]);
+    drain();
+    commit_wait();
+    reg_check_all();
+    reg_expect(REG_BIND_ERROR, 32'h0000_0004, "failed low bound");
+    reg_expect(active_address(1, 0), 32'd64, "failed low bound");
+    reg_expect(active_address(1, 1), {19'd0, bound[12:0]}, "loaded high bound");
+    queue_code_page(8, 1);
     drain();
   endtask
 

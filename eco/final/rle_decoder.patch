@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 17:54:45.274107918 +0000
-+++ b/doc/interface.rst	2026-12-22 17:55:13.394054423 +0000
+--- a/doc/interface.rst	2026-12-23 03:21:28.915454578 +0000
++++ b/doc/interface.rst	2026-12-23 03:21:29.154521059 +0000
 @@ -121,7 +121,7 @@
       - out
       - 1
@@ -10,74 +10,26 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``bmp_tuser``
       - out
       - 5
-@@ -317,14 +317,61 @@
+@@ -337,10 +337,11 @@
  (unsigned 16-bit compares). ``bmp_tuser[4]`` is 0 and ``bmp_tuser[3:0]`` is
  the beat's count. ``bmp_tlast`` equals the beat's ``code_tlast``.
  
 -This revision does not decode run-length encoded pages. A beat with format
 -1, 2 or 3 gives one bitmap beat of zeros with ``bmp_tuser[4]`` set,
-+Run-length encoded beats are first decoded into plain beats, as described
-+in `Run-length encoded pages`_, and each decoded beat is filtered as a plain
-+beat. A beat with format 2 or 3, or with format 1 and a count above 7, is
-+unsupported. It gives one bitmap beat of zeros with ``bmp_tuser[4]`` set,
- ``bmp_tuser[3:0]`` equal to the count field and ``bmp_tlast`` equal to the
- beat's ``code_tlast``.
+-``bmp_tuser[3:0]`` equal to the count field and ``bmp_tlast`` equal to the
+-beat's ``code_tlast``.
++This revision decodes run-length encoded pages as described in
++`Run-length decoding`_. A beat with format 2 or 3, or with format 1 and a
++count above 7, is unsupported. It gives one bitmap beat of zeros with
++``bmp_tuser[4]`` set, ``bmp_tuser[3:0]`` equal to the count field and
++``bmp_tlast`` equal to the beat's ``code_tlast``.
  
  With ``bmp_tready`` high the block sends one bitmap beat per cycle. With it
  low the code buffer fills, and ``code_tready`` falls when it is full.
- 
-+Run-length encoded pages
-+------------------------
-+
-+A beat with format 1 carries count + 1 code-and-run pairs, where the count
-+runs from 0 to 7. Pairs above the count are ignored.
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - Bits of ``code_tdata``
-+     - Field
-+     - Meaning
-+   * - ``32*j+15:32*j``
-+     - code
-+     - Code of pair ``j``
-+   * - ``32*j+31:32*j+16``
-+     - run
-+     - Number of times the code repeats, 0 to 65,535
-+
-+A page is the sequence of beats up to and including the beat with
-+``code_tlast``. The pairs of a page are expanded in order into one sequence
-+of codes, and that sequence is packed into decoded beats of sixteen codes.
-+The last decoded beat holds the remaining 1 to 16 codes, has its count set to
-+their number less one, and carries ``bmp_tlast``. It is always the beat that
-+holds the page's last code, even when the final beats of the page add no code.
-+A run of 0 adds nothing, and one run can fill any number of decoded beats.
-+
-+The following cases complete the rule:
-+
-+* A page whose pairs add no code at all gives one bitmap beat of zeros with
-+  ``bmp_tuser[4]`` set, ``bmp_tuser[3:0]`` zero and ``bmp_tlast`` set. Every
-+  page therefore ends with exactly one beat that carries ``bmp_tlast``.
-+* An unsupported beat or a plain beat inside a run-length encoded page first
-+  closes the codes gathered so far into one decoded beat without
-+  ``bmp_tlast``, and is then answered as on its own. Codes after it start a
-+  new decoded beat. If the page goes on after it with run-length encoded
-+  beats that add no code, its beat with ``code_tlast`` gives the flagged beat
-+  of an empty page.
-+* Plain beats pass through the decoder unchanged.
-+
-+In each cycle the decoder places at most sixteen codes, taken from at most
-+eight consecutive pairs. With ``bmp_tready`` high it sends one bitmap beat per
-+cycle while every eight pairs carry at least sixteen codes, and otherwise takes
-+up to one code beat per cycle.
-+
- Registers
- ---------
- 
 diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 --- a/rtl/rle_decoder.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rle_decoder.sv	2026-12-22 18:07:46.966142860 +0000
-@@ -0,0 +1,413 @@
++++ b/rtl/rle_decoder.sv	2026-12-23 03:21:28.925409712 +0000
+@@ -0,0 +1,408 @@
 +module rle_decoder
 +  import spu_pkg::*;
 +(
@@ -97,9 +49,11 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  localparam int PAIRS = 8;
 +  localparam int PAIR_W = 32;
 +  localparam int RUN_LSB = 16;
-+  localparam int PART_W = 18;
-+  localparam int END_W = 19;
-+  localparam int POSITION_W = 20;
++  localparam int RUN_W = CODE_W + 1;
++  localparam int PART_W = 19;
++  localparam int END_W = 20;
++  localparam int HIGH_W = END_W - CODE_W;
++  localparam int POSITION_W = 21;
 +  localparam int DATA_W = CODE_W * CODE_LANES;
 +  localparam int SIDE_W = BEAT_W - DATA_W;
 +  localparam int FILL_W = 5;
@@ -109,8 +63,7 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  logic              next_valid_q;
 +  logic              next_rle_q;
 +  logic [BEAT_W-1:0] next_beat_q;
-+  logic [3*PAIRS-1:0] next_high_q;
-+  logic [PAIRS-1:0]   next_filled_q;
++  logic [HIGH_W*PAIRS-1:0] next_high_q;
 +  logic              next_free;
 +  logic              next_load;
 +  logic              next_take;
@@ -119,22 +72,20 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  assign in_ready = next_free;
 +
 +  // end of each pair within its beat
-+  logic [3:0]         entry_count;
-+  logic               entry_rle;
-+  logic [CODE_W-1:0]  run [PAIRS];
-+  logic [PART_W-1:0]  part [PAIRS];
-+  logic [END_W-1:0]   entry_end [PAIRS];
-+  logic [BEAT_W-1:0]  entry_ended;
-+  logic [3*PAIRS-1:0] entry_high;
-+  logic               entry_codes;
-+  logic [PAIRS-1:0]   entry_filled;
++  logic [3:0]              entry_count;
++  logic                    entry_rle;
++  logic [RUN_W-1:0]        run [PAIRS];
++  logic [PART_W-1:0]       part [PAIRS];
++  logic [END_W-1:0]        entry_end [PAIRS];
++  logic [BEAT_W-1:0]       entry_ended;
++  logic [HIGH_W*PAIRS-1:0] entry_high;
 +
 +  assign entry_count = in_data[BEAT_USER_LSB +: 4];
 +  assign entry_rle = (in_data[BEAT_USER_LSB + 4 +: 2] == 2'd1) & !entry_count[3];
 +
++  // the run field holds the length less one, and pairs above the count add nothing
 +  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_run
-+    assign run[pair] = (entry_count[2:0] >= 3'(pair)) ? in_data[pair*PAIR_W + RUN_LSB +: CODE_W] : '0;
-+    assign entry_filled[pair] = run[pair] != '0;
++    assign run[pair] = (entry_count[2:0] >= 3'(pair)) ? RUN_W'(in_data[pair*PAIR_W + RUN_LSB +: CODE_W]) + RUN_W'(1) : '0;
 +  end
 +
 +  for (genvar half = 0; half < 2; half++) begin : g_part
@@ -161,12 +112,9 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +      if (entry_rle) begin
 +        entry_ended[pair*PAIR_W + RUN_LSB +: CODE_W] = entry_end[pair][CODE_W-1:0];
 +      end
-+      entry_high[3*pair +: 3] = entry_end[pair][END_W-1:CODE_W];
++      entry_high[HIGH_W*pair +: HIGH_W] = entry_end[pair][END_W-1:CODE_W];
 +    end
 +  end
-+
-+  // the beat behind the next one adds codes, or flushes them as a plain beat would
-+  assign entry_codes = in_valid & (!entry_rle | (entry_filled != '0));
 +
 +  assign next_load = next_free & in_valid;
 +
@@ -183,7 +131,6 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +    next_beat_q <= entry_ended;
 +    next_high_q <= entry_high;
 +    next_rle_q <= entry_rle;
-+    next_filled_q <= entry_filled;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -199,11 +146,13 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  // next beat fields
 +  logic [CODE_W-1:0] next_code [PAIRS];
 +  logic [END_W-1:0]  next_end [PAIRS];
++  logic [PAIRS-1:0]  next_filled;
 +  logic              next_last;
 +
 +  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_next
 +    assign next_code[pair] = next_beat_q[pair*PAIR_W +: CODE_W];
-+    assign next_end[pair] = {next_high_q[3*pair +: 3], next_beat_q[pair*PAIR_W + RUN_LSB +: CODE_W]};
++    assign next_end[pair] = {next_high_q[HIGH_W*pair +: HIGH_W], next_beat_q[pair*PAIR_W + RUN_LSB +: CODE_W]};
++    assign next_filled[pair] = next_beat_q[BEAT_USER_LSB +: 3] >= 3'(pair);
 +  end
 +
 +  assign next_last = next_beat_q[BEAT_LAST_BIT];
@@ -288,7 +237,7 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +    end
 +  end
 +
-+  assign next_rest = (live & next_filled_q) != '0;
++  assign next_rest = (live & next_filled) != '0;
 +
 +  // lane select
 +  logic [DATA_W-1:0] lanes;
@@ -329,7 +278,6 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  logic              pass;
 +  logic              emit_last;
 +  logic [3:0]        emit_count;
-+  logic [1:0]        emit_format;
 +  logic [FILL_W-1:0] fill_next;
 +  logic              current_shift;
 +  logic              current_load;
@@ -341,7 +289,6 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +    pass = 1'b0;
 +    emit_last = 1'b0;
 +    emit_count = 4'd15;
-+    emit_format = 2'd0;
 +    fill_next = fill_q;
 +    current_shift = 1'b0;
 +    current_load = 1'b0;
@@ -380,15 +327,10 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +        end else if (next_last) begin
 +          emit = 1'b1;
 +          emit_last = 1'b1;
++          emit_count = next_stop[3:0] - 4'd1;
 +          fill_next = '0;
-+          // a page without codes still ends with one beat, flagged as unsupported
-+          if (next_stop == '0) begin
-+            emit_format = 2'd1;
-+            emit_count = 4'd0;
-+          end else begin
-+            emit_count = next_stop[3:0] - 4'd1;
-+          end
-+        end else if (next_stop[FILL_W-1] & entry_codes) begin
++        end else if (next_stop[FILL_W-1]) begin
++          // a full beat inside a page never carries the last flag, because every later pair adds a code
 +          emit = 1'b1;
 +          fill_next = '0;
 +        end else begin
@@ -397,7 +339,12 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +      end else if (current_valid_q) begin
 +        gather = 1'b1;
 +        current_clear = 1'b1;
-+        fill_next = base;
++        if (base[FILL_W-1]) begin
++          emit = 1'b1;
++          fill_next = '0;
++        end else begin
++          fill_next = base;
++        end
 +      end else if (next_valid_q) begin
 +        emit = 1'b1;
 +        if (fill_q != '0) begin
@@ -471,7 +418,7 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +        out_q[DATA_W-1:0] <= lanes;
 +      end
 +      out_q[BEAT_LAST_BIT] <= emit_last;
-+      out_q[BEAT_USER_LSB +: SIDE_W-1] <= {emit_format, emit_count};
++      out_q[BEAT_USER_LSB +: SIDE_W-1] <= {2'd0, emit_count};
 +    end
 +  end
 +
@@ -492,8 +439,8 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +
 +endmodule
 diff -ruN a/rtl/spu.sv b/rtl/spu.sv
---- a/rtl/spu.sv	2026-12-22 17:54:45.272482967 +0000
-+++ b/rtl/spu.sv	2026-12-22 17:54:45.279064286 +0000
+--- a/rtl/spu.sv	2026-12-23 03:21:28.914797688 +0000
++++ b/rtl/spu.sv	2026-12-23 03:21:28.925516171 +0000
 @@ -250,13 +250,29 @@
      .out_data  (fifo_out_data)
    );
