@@ -8,7 +8,11 @@ kept. The specification was corrected for every finding, and the table keeps
 each one with the test or run that covers it. R1 to R13 come from the review
 of the plan. R14 comes from the unit simulation of the bank arbiter, which
 changed the dispatch window, and was worked against the same throughput case
-before the change was made.
+before the change was made. R15 to R20 come from a second reading of the plan
+against the requirements. Each was turned into a directed test and run on the
+design as it stood, and the design was changed only where the test failed
+(R17). The others held, and the specification now states the behaviour that
+the test checks.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +160,74 @@ before the change was made.
        cycles of unit simulation.
      - Testbench run test=workload (``FIGURE bounds_per_kcycle``), and the
        dispatch window record in runs/
+   * - R15
+     - A lookup whose literal equals entry 0 of bank ``b+1`` ends at position
+       256 of bank ``b``, which the search never reads, so the exact flag and
+       matched length must come from somewhere else. The same holds for code
+       0 without a search. Only sixteen entries of 4,096 are affected.
+     - High
+     - Held. The fence compare gives each bank's first-difference length, the
+       job starts the search with bank ``b+1``'s as its far-side length, and
+       code 0 takes its fields from bank 0's fence.
+     - Testbench run test=operators, with every bank's entry 0 under each
+       operator and code 4,096 checked field by field, and the model test on
+       bank heads
+   * - R16
+     - Both sides of a predicate are bound and a commit is written, and the
+       lower side's lookup fails after a short page. If a failed side stayed
+       armed, the commit would wait for ever.
+     - Medium
+     - Held. A failed result sets its BIND_ERROR bit and disarms the side, so
+       the commit goes ahead with that side's old limit. The interface now
+       states this outcome and how software keeps a partly loaded set out of
+       the filter.
+     - Testbench run test=registers, with the lower side's lookup on a short
+       page and the upper side's on a valid one, then a page filtered against
+       the committed ranges
+   * - R17
+     - A master starts a write at the first ``hclk`` edge after ``hresetn``
+       rises, with ``ahb_ready`` high from another slave, while the
+       synchronized bus reset is still low. The address phase was lost and
+       the idle slave then answered OKAY, so the write vanished.
+     - High
+     - Fixed. A transfer seen while the synchronized bus reset is low is
+       taken, its data phase is held in wait states until the synchronizers
+       settle, and it then completes normally. Masters drive IDLE while
+       ``hresetn`` is low, as AHB-Lite requires.
+     - Testbench run test=reset, with address phases at edges 1 to 6 after
+       the release and ``ahb_ready`` from a model of the interconnect (failed
+       before the fix, passes after)
+   * - R18
+     - ``hresetn`` falls while the core is about to take a register write. If
+       the held address and data were cleared, the core would write zero to
+       address 0. A core reset during a read could likewise return zero with
+       OKAY.
+     - High
+     - Held. The held request on the bus side and the core's command and read
+       data take no reset and load only while their handshake is idle, so a
+       reset of one side ends an access whole or not at all.
+     - Testbench run test=reset, with ``hresetn`` swept across a write and
+       ``rst_n`` across a read at every phase of both clocks
+   * - R19
+     - Software commits after reset and polls for the commit before it sends
+       the first code page. If the page boundary were the passing of a
+       ``code_tlast`` beat, the commit and the software would wait for each
+       other.
+     - Medium
+     - Held. The boundary holds at the filter's input from reset and from each
+       filtered ``code_tlast`` beat until the next beat, so a commit on an idle
+       stream takes effect at once, and one written in mid page waits for the
+       page's last beat.
+     - Testbench run test=registers, with commits after reset, between pages
+       and in mid page
+   * - R20
+     - An RLE page of a pair with run 20 and a pair with run 12 in two beats
+       gives two or three bitmap beats, depending on whether rows pack across
+       code beats. A run field that counts codes allows empty pairs, so a last
+       beat may have no row to carry ``bmp_tlast``.
+     - High
+     - The run field holds the length less one, the codes of a page pack into
+       beats of sixteen across code beats, and the final revision's decoder
+       follows that definition at 1.070 of the base's area at synthesis.
+     - Unit testbench of the decoder in the final revision's patch, and the
+       final revision's synthesis in runs/

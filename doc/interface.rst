@@ -486,7 +486,9 @@ AHB-Lite transfers
 ------------------
 
 Transfers with ``ahb_trans`` of 2 (NONSEQ) or 3 (SEQ) and ``ahb_sel`` high
-are taken when ``ahb_ready`` is high. IDLE and BUSY transfers get a zero
+are taken when ``ahb_ready`` is high. ``ahb_ready`` is the ready of the slave
+that owns the current data phase, and ``ahb_readyout`` is low only in the
+data phase of a transfer to this block. IDLE and BUSY transfers get a zero
 wait state OKAY. Each register access crosses to the core clock and back, so
 it takes a number of wait states that depends on the clock ratio (about eight
 ``hclk`` cycles at the nominal clocks). Write data is taken in the data phase.
@@ -498,7 +500,8 @@ Resets
 Each is asserted asynchronously and released through two flops in its own
 clock, so that the domain leaves reset on the second rising edge of its clock
 after the release. Each reset must be held for at least four cycles of
-``hclk`` so that the other domain sees it.
+``hclk`` so that the other domain sees it, and ``hresetn`` must then stay high
+for at least two.
 
 While the core is in reset, ``lkup_ready``, ``res_valid``, ``dict_tready``,
 ``code_tready`` and ``bmp_tvalid`` are low, from the moment ``rst_n`` falls.
@@ -509,23 +512,32 @@ An access started while the core is in reset, or waiting for the core when
 the core reset is seen, ends with the two-cycle ERROR response
 (``ahb_readyout`` low then high, ``ahb_resp`` high in both cycles) and has no
 effect. The bus side sees the core reset through a two-flop synchronizer in
-``hclk``. An access whose address phase comes less than three ``hclk`` cycles
-after ``rst_n`` falls may still complete normally. An access whose address
-phase comes less than eight ``hclk`` cycles after the core leaves reset may
-still end with ERROR, and then has no effect. Every later access completes
-normally. After ``hresetn`` is released, the first access is held in wait
-states until the synchronizers have settled.
+``hclk``. An access that is open when ``rst_n`` falls ends with ERROR, or
+completes normally if the core had already made it, and a read then returns
+the value from before the reset. An access whose address phase comes after
+``rst_n`` falls and before the core leaves reset ends with ERROR. An access
+whose address phase comes less than eight ``hclk`` cycles after the core
+leaves reset may still end with ERROR, and then has no effect. Every later
+access completes normally.
 
 While ``hresetn`` is low the register bus is idle with ``ahb_readyout`` high
-and ``ahb_resp`` low, as AHB-Lite requires, and takes no transfer. The core
-domain keeps its state and traffic, and an access that was in progress ends
-without effect on the response side. Its write may or may not have reached
-the registers.
+and ``ahb_resp`` low, as AHB-Lite requires. Every master must drive
+``ahb_trans`` IDLE while ``hresetn`` is low, as AHB-Lite also requires,
+because a transfer that the block sees while its bus domain is still in reset
+is taken as one that follows the release. The core domain keeps its state and
+traffic. An access that was in progress when ``hresetn`` falls gets no
+response, and its write has either taken effect whole or had no effect. No
+other register changes.
+
+A transfer is taken from the first rising edge of ``hclk`` after ``hresetn``
+rises, although the bus domain leaves reset only on the second. It is held in
+wait states until the synchronizers have settled, which adds at most three
+``hclk`` cycles, and then completes as stated above.
 
 After either reset ends, the first transfer on any stream or lookup port is
 taken normally in the first cycle in which its valid and ready are both high.
-On the AHB-Lite port the first transfer after a reset is taken in its first
-cycle and answered as stated above.
+On the AHB-Lite port the first transfer after either reset is taken in its
+first cycle and answered as stated above.
 
 Scan
 ----

@@ -440,6 +440,17 @@ acknowledge left high by a bus reset is waited out before the next request.
 The behaviour at the ports is given in the Interface document, sections AHB-Lite
 transfers and Resets.
 
+The held address, write flag and write data on the bus side and the held read
+data on the core side take no reset, nor does the core side's copy of the
+command. Each loads only while its side's request or acknowledge is low and
+the other side has let go of the previous access, so a reset of one domain
+never changes data that the other domain is about to sample. A reset only
+drops the request or the acknowledge, and the other side then has either made
+the whole access or makes none of it. The enable of the held write data comes
+from flops alone, because an enable that an asynchronous reset could cut off
+might shorten the gated clock pulse in the very cycle in which the request
+rises.
+
 Clocks, resets and modes
 ------------------------
 
@@ -500,11 +511,23 @@ registered ready alone would still accept a transfer at the first edge of the
 reset (R5). What a reset of one domain alone does is given in the Interface
 document, section Resets.
 
+The AHB-Lite slave cannot refuse an address phase, and a master may start a
+transfer at the first rising edge of ``hclk`` after ``hresetn`` rises, while
+the synchronized bus reset stays low for two edges. The slave's state machine
+is therefore reset only at an edge at which the synchronized reset is low, no
+transfer is presented and none was taken at the edge before. Its outputs are
+forced idle (``ahb_readyout`` high, ``ahb_resp`` low) while the synchronized
+reset is low and no transfer was taken at the edge before. A transfer at one
+of the two edges is taken and held in wait states until the synchronizers
+have settled. AHB-Lite masters drive IDLE while ``hresetn`` is low, so no
+transfer is taken during the reset itself.
+
 Clock gates are ICG cells behind the ``clock_gate`` wrapper and gate every
 register group that has an enable and more than a few bits. Their test enable
 is ``scan_en``. Every gate's enable includes its domain's reset
 (``enable | !rst_n``), so that a synchronous reset reaches the registers
-behind a closed gate (R6).
+behind a closed gate (R6). The held registers of the register handshake take
+no reset and are the exception.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high).
 Full scan runs in 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,

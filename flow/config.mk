@@ -38,7 +38,9 @@ export SKIP_REPORT_METRICS = 1
 # floorplan
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT_RATIO = 1.3
-export OUTLINE_CORE_SIZE =
+# Frozen at RTL freeze. The frozen base's scan-inserted netlist fills it to 51.94%, and the final
+# revision keeps it.
+export OUTLINE_CORE_SIZE = 264.330 203.310
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_ROWS_HALO_X = 0.5

@@ -36,6 +36,7 @@ module ahb_slave
   state_t      state_q;
   state_t      state_next;
   logic        readyout_q;
+  logic        early_q;
   logic        resp_q;
   logic        request_q;
   logic [1:0]  settle_q;
@@ -48,6 +49,7 @@ module ahb_slave
   logic        acknowledge_seen;
   logic        settled;
   logic        transfer;
+  logic        running;
   logic        well_formed;
   logic        busy;
   logic        abort;
@@ -89,6 +91,10 @@ module ahb_slave
   assign transfer = ahb_sel & ahb_ready & ahb_trans[1] & readyout_q;
   assign well_formed = (ahb_size == 3'b010) & (ahb_addr[1:0] == 2'b00);
 
+  // a master may start a transfer at the first edge after hresetn rises, while the synchronized reset is still low,
+  // so a transfer seen in reset is taken and waits until settled. Masters drive IDLE while hresetn is low.
+  assign running = rst_n | early_q | transfer;
+
   // data phase
   assign busy = (state_q == STATE_ACCESS) | (state_q == STATE_WAIT);
   assign abort = busy & settled & !core_running;
@@ -128,7 +134,7 @@ module ahb_slave
   end
 
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+    if (!running) begin
       state_q <= STATE_IDLE;
       readyout_q <= 1'b1;
       resp_q <= 1'b0;
@@ -145,14 +151,18 @@ module ahb_slave
     end
   end
 
-  // the held request takes no reset and never loads in reset, so that a bus reset cannot change it
-  // while the core may still be taking it
+  always_ff @(posedge hclk) begin
+    early_q <= !rst_n & transfer;
+  end
+
+  // the held request takes no reset and loads only while the request is low and the core has let go of it, so that
+  // a bus reset cannot change it while the core may still be taking it
   logic address_clock;
   logic wdata_clock;
 
   clock_gate u_address_gate (
     .clk         (hclk),
-    .enable      (transfer & well_formed & rst_n),
+    .enable      (transfer & well_formed),
     .test_enable (scan_en),
     .gclk        (address_clock)
   );
@@ -164,7 +174,7 @@ module ahb_slave
 
   clock_gate u_wdata_gate (
     .clk         (hclk),
-    .enable      ((state_q == STATE_ACCESS) & request_write_q & rst_n),
+    .enable      ((state_q == STATE_ACCESS) & request_write_q),
     .test_enable (scan_en),
     .gclk        (wdata_clock)
   );
@@ -191,9 +201,9 @@ module ahb_slave
     end
   end
 
-  // idle with readyout high from the moment the bus reset asserts
-  assign ahb_readyout = readyout_q | !rst_n;
-  assign ahb_resp = resp_q & rst_n;
+  // idle with readyout high from the moment the bus reset asserts, unless a transfer was taken in reset
+  assign ahb_readyout = readyout_q | !(rst_n | early_q);
+  assign ahb_resp = resp_q & (rst_n | early_q);
   assign ahb_rdata = read_data_q;
 
   assign request = request_q;

@@ -98,6 +98,24 @@ this folder gives the details.
      -
      -
      - 11,087.8 um2, 1.068 times the base
+   * - Final revision area, run length less one (``rle-area.rst``)
+     - ``d0b6976``
+     - synthesis of base and final
+     -
+     -
+     -
+     -
+     -
+     - 11,108.3 um2, 1.070 times the base
+   * - RTL freeze (``rtl-freeze.rst``)
+     - RTL freeze commit
+     - synthesis and floorplan
+     -
+     -
+     -
+     -
+     -
+     - 78,741 cells, 51.94% at the frozen outline
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -92,7 +92,6 @@ module spu_tb;
   int          core_release_edges;
   longint      core_fall_ps;
   bit          bus_reset;
-  int          bus_release_edges;
 
   // lookups and results
   logic [159:0] lookup_queue [$];
@@ -177,7 +176,15 @@ module spu_tb;
   bit           error_first_cycle;
   int           foreign_wait;
 
-  assign ahb_ready = foreign_wait > 0 ? 1'b0 : ahb_readyout;
+  logic         ahb_data_own;
+
+  // interconnect: ahb_ready comes from the slave that owns the data phase, the default slave after reset
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) ahb_data_own <= 0;
+    else if (ahb_ready) ahb_data_own <= ahb_sel;
+  end
+
+  assign ahb_ready = ahb_data_own ? ahb_readyout : foreign_wait == 0;
 
   // reporting
 
@@ -757,10 +764,7 @@ module spu_tb;
       if (checking && (!ahb_readyout || ahb_resp)) begin
         fail($sformatf("register bus in reset with ahb_readyout=%0d ahb_resp=%0d", ahb_readyout, ahb_resp));
       end
-      if (hresetn) begin
-        bus_release_edges++;
-        if (bus_release_edges == 2) bus_reset = 0;
-      end
+      if (hresetn) bus_reset = 0;
       error_first_cycle = 0;
       drive_address(address_request, 0);
     end else if (checking) begin
@@ -799,9 +803,10 @@ module spu_tb;
     end
   end
 
+  // the master's outputs reset at once, as AHB-Lite requires
   always @(negedge hresetn) begin
     bus_reset = 1;
-    bus_release_edges = 0;
+    drive_address(address_request, 0);
     if (data_busy) complete_ahb(data_request, 0, '0, 1);
     if (address_busy) complete_ahb(address_request, 0, '0, 1);
     data_busy = 0;
@@ -1568,6 +1573,221 @@ module spu_tb;
     reg_check(REG_STATUS);
   endtask
 
+  // reset sweeps
+
+  // a read-write register value whose field is neither zero nor all ones
+  function automatic logic [31:0] field_value(logic [9:0] address);
+    logic [23:0] value;
+
+    do value = 24'($urandom); while (value[15:0] == '0 || value[15:0] == '1 || value == '1);
+    return address[3] ? {8'd0, value} : {16'($urandom), value[15:0]};
+  endfunction
+
+  // the old value with every bit of the field inverted, so that a mixture of the two is neither
+  function automatic logic [31:0] flipped_value(logic [9:0] address);
+    logic [31:0] old_value = model_read(address);
+
+    return address[3] ? {8'd0, ~old_value[23:0]} : {16'($urandom), ~old_value[15:0]};
+  endfunction
+
+  // a delay to a reset edge, moved on by 50 ps where it would meet a rising clock edge, because the zero-delay race
+  // there would only test the bench
+  function automatic real clear_of_edges(real delay_ns);
+    longint at_ps = time_ps() + longint'(delay_ns * 1000.0);
+    longint clk_ps = longint'(period_ns * 1000.0);
+    longint hclk_ps = longint'(hclk_period_ns * 1000.0);
+    longint hclk_first_ps = longint'(0.31 * period_ns * 1000.0) + hclk_ps / 2;
+    longint clk_phase;
+    longint hclk_phase;
+
+    repeat (3) begin
+      clk_phase = (at_ps - clk_ps / 2) % clk_ps;
+      hclk_phase = (at_ps - hclk_first_ps) % hclk_ps;
+      if (clk_phase < 25 || clk_phase > clk_ps - 25 || hclk_phase < 25 || hclk_phase > hclk_ps - 25) at_ps += 50;
+    end
+    return real'(at_ps - time_ps()) / 1000.0;
+  endfunction
+
+  // after a write that ended with OKAY the register reads the new value, after ERROR the old one, and after an
+  // aborted write either of them
+  task automatic check_interrupted_write(logic [9:0] address, logic [31:0] old_value, logic [31:0] new_value,
+                                         bit error, bit aborted, string where, output bit taken);
+    logic [31:0] mask = address[3] ? 32'h80FF_FFFF : 32'h0000_FFFF;
+    logic [31:0] rdata;
+
+    reg_read(address, rdata);
+    taken = ((rdata ^ new_value) & mask) == 0;
+    if (taken) model_write(address, new_value);
+    if (!aborted && !error && !taken) begin
+      fail($sformatf("%s: write of %08h to %03h ended with OKAY, but the register reads %08h", where, new_value,
+                     address, rdata));
+    end else if (!aborted && error && taken) begin
+      fail($sformatf("%s: write of %08h to %03h ended with ERROR, but took effect", where, new_value, address));
+    end else if (!taken && ((rdata ^ old_value) & mask) != 0) begin
+      fail($sformatf("%s: register %03h reads %08h, neither the old %08h nor the written %08h", where, address, rdata,
+                     old_value, new_value));
+    end
+  endtask
+
+  // hresetn rises with a write queued, whose address phase is taken at the given bus edge after the release while
+  // the default slave holds ahb_ready high; a size other than a word must end with ERROR
+  task automatic bus_release_write(int edge_count, logic [2:0] size);
+    logic [9:0]  address = range_address($urandom_range(3), $urandom_range(3));
+    logic [31:0] old_value = model_read(address);
+    logic [31:0] new_value = flipped_value(address);
+    logic [31:0] id;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    bit          taken;
+
+    ahb_sync();
+    assert_bus_reset();
+    /*verilator unroll_disable*/
+    repeat (5) begin
+      @(posedge hclk);
+      #(0.5 * hclk_period_ns);
+      if (!ahb_readyout || ahb_resp) begin
+        fail($sformatf("ahb_readyout=%0d ahb_resp=%0d while hresetn is low", ahb_readyout, ahb_resp));
+      end
+    end
+
+    // the first edge needs the address on the bus as hresetn rises, so the master leaves reset at once
+    id = ahb_push(ACCESS_RAW, 1, address, size, new_value);
+    @(posedge hclk);
+    #(hclk_period_ns * fraction());
+    if (edge_count == 1) begin
+      address_request = ahb_queue.pop_back();
+      address_busy = 1;
+      drive_address(address_request, 1);
+      bus_reset = 0;
+    end else begin
+      ahb_queue[$].sample_after_ps = 64'(time_ps() + longint'(real'(edge_count - 1) * hclk_period_ns * 1000.0));
+    end
+    hresetn = 1;
+
+    ahb_wait(id, rdata, error, aborted);
+    if (aborted) begin
+      fail($sformatf("write at bus edge %0d after hresetn rose was aborted", edge_count));
+    end else if (error) begin
+      $display("write of size %0d with its address phase at bus edge %0d after hresetn rose: ERROR", size, edge_count);
+    end else begin
+      $display("write of size %0d with its address phase at bus edge %0d after hresetn rose: OKAY", size, edge_count);
+      if (size != 3'd2) fail($sformatf("write of size %0d after hresetn rose was not answered with ERROR", size));
+    end
+    check_interrupted_write(address, old_value, new_value, error, aborted,
+                            $sformatf("address phase at bus edge %0d after hresetn rose", edge_count), taken);
+  endtask
+
+  // hresetn falls at swept times, from half a bus cycle before the address phase of a register write to past its
+  // end, with the filter running; the written register holds its old or new value and no other register changes
+  task automatic bus_reset_write_sweep(int trials, real step_ns);
+    real         start_ns = step_ns * fraction() - 0.5 * hclk_period_ns;
+    logic [9:0]  address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] id;
+    logic [31:0] rdata;
+    longint      edge_ps;
+    real         offset_ns;
+    bit          error;
+    bit          aborted;
+    bit          taken;
+    int          kept = 0;
+    int          written = 0;
+    int          completed = 0;
+
+    /*verilator unroll_disable*/
+    for (int predicate = 0; predicate < 4; predicate++) begin
+      for (int field = 0; field < 4; field++) begin
+        address = range_address(predicate, field);
+        void'(ahb_push(ACCESS_WRITE, 1, address, 3'd2, field_value(address)));
+      end
+    end
+    ahb_sync();
+
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < trials; trial++) begin
+      address = range_address($urandom_range(3), $urandom_range(3));
+      old_value = model_read(address);
+      new_value = flipped_value(address);
+
+      // the address phase is taken at the second bus edge from here
+      @(posedge hclk);
+      edge_ps = time_ps();
+      id = ahb_push(ACCESS_RAW, 1, address, 3'd2, new_value, '1, edge_ps + longint'(1.5 * hclk_period_ns * 1000.0));
+      offset_ns = start_ns + real'(trial) * step_ns;
+      #(clear_of_edges(2.0 * hclk_period_ns + offset_ns));
+      hresetn = 0;
+      ahb_wait(id, rdata, error, aborted);
+      repeat (4) @(posedge hclk);
+      release_bus_reset();
+      while (bus_reset) @(posedge hclk);
+
+      check_interrupted_write(address, old_value, new_value, error, aborted,
+                              $sformatf("hresetn fell %0.3f ns after the address phase", offset_ns), taken);
+      if (!aborted) completed++;
+      else if (taken) written++;
+      else kept++;
+      if (trial % 12 == 11) reg_check_all();
+    end
+    reg_check_all();
+    $display("bus reset in a write: %0d completed, %0d aborted after the write, %0d aborted before it", completed,
+             written, kept);
+  endtask
+
+  // rst_n falls at swept times, from a bus cycle before the address phase of a register read to past its end; the
+  // read ends with ERROR, or returns the value from before the reset if it began before the reset
+  task automatic core_reset_read_sweep(int trials, real step_ns);
+    real         start_ns = step_ns * fraction() - hclk_period_ns;
+    real         offset_ns;
+    logic [9:0]  address;
+    logic [31:0] value;
+    logic [31:0] id;
+    logic [31:0] rdata;
+    longint      edge_ps;
+    longint      leave_ps;
+    bit          error;
+    bit          aborted;
+    int          errors_seen = 0;
+    int          values_seen = 0;
+
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < trials; trial++) begin
+      address = range_address($urandom_range(3), $urandom_range(1));
+      value = field_value(address);
+      reg_write(address, value);
+
+      @(posedge hclk);
+      edge_ps = time_ps();
+      id = ahb_push(ACCESS_RAW, 0, address, 3'd2, 0, '1, edge_ps + longint'(1.5 * hclk_period_ns * 1000.0));
+      offset_ns = start_ns + real'(trial) * step_ns;
+      #(clear_of_edges(2.0 * hclk_period_ns + offset_ns));
+      rst_n = 0;
+      core_fall_ps = time_ps();
+      ahb_wait(id, rdata, error, aborted);
+      if (aborted) begin
+        fail($sformatf("read of %03h was aborted by a core reset", address));
+      end else if (error) begin
+        errors_seen++;
+      end else if (offset_ns < 0.0) begin
+        fail($sformatf("read of %03h ended with OKAY, with rst_n falling %0.3f ns before its address phase", address,
+                       -offset_ns));
+      end else if (rdata[15:0] != value[15:0]) begin
+        fail($sformatf("read of %03h ended with OKAY and %08h, not %08h (rst_n fell %0.3f ns after the address phase)",
+                       address, rdata, value, offset_ns));
+      end else begin
+        values_seen++;
+      end
+
+      while (time_ps() < core_fall_ps + longint'(4.0 * hclk_period_ns * 1000.0)) @(posedge hclk);
+      release_core_reset(leave_ps);
+      wait_out_of_reset();
+      while (time_ps() < leave_ps + longint'(8.0 * hclk_period_ns * 1000.0)) @(posedge hclk);
+    end
+    $display("core reset in a read: %0d ended with ERROR, %0d returned the value", errors_seen, values_seen);
+  endtask
+
   task automatic test_reset();
     logic [31:0] rdata;
     bit          error;
@@ -1678,6 +1898,22 @@ module spu_tb;
     release_core_reset_with_access(6);
     wait_out_of_reset();
     wait_cycles(200);
+    drain();
+    reg_check_all();
+
+    // a write at each of the first bus edges after hresetn rises
+    /*verilator unroll_disable*/
+    for (int edge_count = 1; edge_count <= 6; edge_count++) bus_release_write(edge_count, 3'd2);
+    bus_release_write(1, 3'd1);
+    bus_release_write(2, 3'd0);
+    reg_check_all();
+
+    // resets of one domain at swept points of a register access, with the filter running
+    random_ranges();
+    lookup_auto = 1;
+    code_auto = 1;
+    bus_reset_write_sweep(48, 0.41);
+    core_reset_read_sweep(40, 0.43);
     drain();
     reg_check_all();
   endtask
@@ -1996,7 +2232,6 @@ module spu_tb;
     core_reset = 1;
     core_release_edges = 0;
     bus_reset = 1;
-    bus_release_edges = 0;
     lookup_gap_pct = 0;
     lookup_auto = 0;
     lookup_bank = -1;

@@ -22,7 +22,8 @@ reference model and the constraints are in place, and the committed flow has
 carried the base revision through the clock tree and global routing with no
 overflow. Detailed routing, GDS and the whole sign-off run are not done at
 this commit, so every layout, timing and deck check of the sign-off command
-is still open, and the RTL is not frozen. The table gives each target
+is still open. The RTL is frozen, and the outline with it (see RTL freeze
+below). The table gives each target
 against what has been measured, with the run and commit that measured it.
 Open items and their figures stand in `signoff/pending`.
 
@@ -34,10 +35,10 @@ Open items and their figures stand in `signoff/pending`.
 | Gate-level runs on the synthesized netlist | every run passes | 10 of 10 runs pass from three random starts and from all ones | `signoff run` without a routed database (its layout checks could not run), `2bfe915` |
 | Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants`, `8d646f3` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | `signoff run --only coverage`, `8d646f3` |
-| Synthesized cells | about 48,000 planned | 78,937 with six lanes (plan corrected, see `runs/lane-sizing.rst`) | `runs/first-placement.rst`, `4efd6bb` |
+| Synthesized cells | about 48,000 planned | 78,937 with six lanes (plan corrected, see `runs/lane-sizing.rst`); 78,741 for the frozen RTL | `runs/first-placement.rst`, `4efd6bb`; `runs/rtl-freeze.rst` |
 | SLVT share | at most 32% of cells | 14.2% after synthesis, 8.4% placed | `runs/first-placement.rst`, `4efd6bb` |
 | Utilization | 52% (base), scan-inserted netlist with taps | 52.05% (52.86% after placement repair) | `runs/first-placement.rst`, `4efd6bb` |
-| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (not yet frozen) | `runs/first-placement.rst`, `4efd6bb` |
+| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen; the frozen netlist fills 51.94% at the floorplan | `runs/rtl-freeze.rst`, RTL freeze commit |
 | Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks; -17.1 ps after the tree (3 clock-gate enables); -103.0 ps after repair at global route, -251.2 ps in the stage's closing report | `runs/first-placement.rst`, `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
 | Hold at SS and FF | no negative slack | +10.0 ps after the tree (3,647 hold buffers, placement parasitics); -57.9 ps after repair at global route (flow, both corners loaded), -5.2 ps at FF in a session of its own | `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
 | Setup and hold in `shift` | no negative slack | not measured | |
@@ -46,7 +47,7 @@ Open items and their figures stand in `signoff/pending`.
 | Clock insertion and spread | measured (no limit) | `clk` 326.5 to 578.9 ps at SS, spread 252.4 ps (placement parasitics, an estimate) | `make clock-skew SKEW_DB=4_cts.odb`, `e133edc` |
 | Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state`, `18c4d0e` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops shift, 1,734 cycles, on the placed database | `scripts/scan_flush.sh` on `3_place.odb`, flow of `fbcf591` |
-| Final revision area | at most 56/52 of the base | 1.068 at synthesis (estimate) | `runs/rle-area.rst`, `b3d08fb` |
+| Final revision area | at most 56/52 of the base | 1.070 at synthesis (estimate), with the run field as length less one | `runs/rle-area.rst`, `d0b6976` |
 | Static IR drop | at most 3% per rail | not measured | |
 | Detailed-route violations | none | 88,852 after the first round, 39,009 at 90% of the second when stopped | `runs/first-route.rst`, `2bfe915` |
 | DRC and LVS | clean | not run (no GDS) | |
@@ -66,7 +67,7 @@ setup after global route, where the worst paths run from the core reset
 register to the clock gates' enables (`runs/first-route.rst`); the hold left
 at SRAM read registers; the M6 crossings over the innermost columns, 27%
 above the plan's budget; clock insertion of about 520 ps; timing in `shift`;
-static IR drop; RTL freeze with the outline fixed; and the final revision.
+static IR drop; placing and routing the frozen RTL; and the final revision.
 The final revision's run-length decoder exists as a patch in `eco/final/`
 whose area fits the outline at synthesis, but whose timing is not yet closed
 and which the top-level testbench has not yet run. CI takes longer than its
@@ -77,6 +78,16 @@ minutes on 8 cores at `6df867c` and 30 minutes on 12 cores at `fbcf591`.
 Global routing at this size takes over two hours at 4 threads, most of it in
 the flow's timing repair; detailed routing at 14 threads needed over 40 GB of
 memory in its first round.
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds `runs/rtl-freeze.rst`, and the
+outline with it (`OUTLINE_CORE_SIZE` in `flow/config.mk`). The last change
+before the freeze came from the second plan review (design review R15 to
+R20), whose six cases became directed tests: five held on the design as it
+stood, and one (R17, a register write at the first `hclk` edge after
+`hresetn` rose) failed and was fixed in the register-bus slave. The routed
+database of the runs in `runs/first-route.rst` predates the freeze.
 
 ## Building and testing
 
