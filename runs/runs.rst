@@ -108,7 +108,7 @@ this folder gives the details.
      -
      - 11,108.3 um2, 1.070 times the base
    * - RTL freeze (``rtl-freeze.rst``)
-     - RTL freeze commit
+     - ``ae7b304``
      - synthesis and floorplan
      -
      -

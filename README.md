@@ -38,7 +38,7 @@ Open items and their figures stand in `signoff/pending`.
 | Synthesized cells | about 48,000 planned | 78,937 with six lanes (plan corrected, see `runs/lane-sizing.rst`); 78,741 for the frozen RTL | `runs/first-placement.rst`, `4efd6bb`; `runs/rtl-freeze.rst` |
 | SLVT share | at most 32% of cells | 14.2% after synthesis, 8.4% placed | `runs/first-placement.rst`, `4efd6bb` |
 | Utilization | 52% (base), scan-inserted netlist with taps | 52.05% (52.86% after placement repair) | `runs/first-placement.rst`, `4efd6bb` |
-| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen; the frozen netlist fills 51.94% at the floorplan | `runs/rtl-freeze.rst`, RTL freeze commit |
+| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen; the frozen netlist fills 51.94% at the floorplan | `runs/rtl-freeze.rst`, `ae7b304` |
 | Setup at SS with OCV, `func` | no negative slack | +25.5 ps at placement, ideal clocks; -17.1 ps after the tree (3 clock-gate enables); -103.0 ps after repair at global route, -251.2 ps in the stage's closing report | `runs/first-placement.rst`, `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
 | Hold at SS and FF | no negative slack | +10.0 ps after the tree (3,647 hold buffers, placement parasitics); -57.9 ps after repair at global route (flow, both corners loaded), -5.2 ps at FF in a session of its own | `runs/cts-sram-taps.rst`, `runs/first-route.rst`; `e133edc` and `2bfe915` |
 | Setup and hold in `shift` | no negative slack | not measured | |
@@ -81,7 +81,7 @@ memory in its first round.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that adds `runs/rtl-freeze.rst`, and the
+The RTL is frozen at commit `ae7b304`, and the
 outline with it (`OUTLINE_CORE_SIZE` in `flow/config.mk`). The last change
 before the freeze came from the second plan review (design review R15 to
 R20), whose six cases became directed tests: five held on the design as it
