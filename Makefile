@@ -23,8 +23,9 @@ SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_
 PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
 ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+DETAIL_SETTINGS := DETAILED_ROUTE_END_ITERATION
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
-LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(DETAIL_SETTINGS) $(FINAL_SETTINGS)
 
 empty :=
 space := $(empty) $(empty)
@@ -60,7 +61,7 @@ grt: cts
 	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt)
 
 route: grt
-	$(call stage,route,grt,,true,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,route,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds)
