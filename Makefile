@@ -94,8 +94,8 @@ signoff: final
 	@status=0; \
 	signoff run signoff/spu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory utilization slvt-share CHECK_DB=$(abspath $(RESULTS))/6_final.odb || status=1; \
-	slow=$$(find $(abspath $(SIGNOFF_OUT)) -name '*slow*.spef' | head -n 1); \
-	fast=$$(find $(abspath $(SIGNOFF_OUT)) -name '*fast*.spef' | head -n 1); \
+	slow=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/SS.spef' | head -n 1); \
+	fast=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/FF.spef' | head -n 1); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "clock skew: FAIL, no extracted parasitics from the sign-off run"; status=1; \
 	else $(MAKE) --no-print-directory clock-skew SKEW_DB=6_final.odb SKEW_SPEF_SLOW=$$slow SKEW_SPEF_FAST=$$fast || status=1; fi; \
 	sh scripts/scan_flush.sh $(RESULTS)/6_final.odb $(WORK_HOME)/scan_flush_final || status=1; \
