@@ -66,7 +66,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
-export DETAILED_ROUTE_END_ITERATION = 0
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
