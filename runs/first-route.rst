@@ -168,4 +168,4 @@ with the count of violations down to 39,009 (the router's "Completing 80%"
 and "Completing 90%" lines). It was stopped at 90% of the second round, after
 2 h 20 min, to free the machine for the CI run before the work landed, so
 there is no routed database, final DRC count or extracted timing from it.
-The next run restarts detailed routing from the kept global route.
+The first pass (``first-pass.rst``) later routed this global route with round 0 alone.

@@ -89,6 +89,15 @@ this folder gives the details.
      - 0 (global route)
      - 88,852 after round 1, 39,009 in round 2
      -
+   * - First pass (``first-pass.rst``)
+     - ``bd9d359``
+     - detailed route round 0, GDS, whole sign-off run
+     - -385.6
+     - -118,000 (1,522 endpoints)
+     - -63.5 (func SS), -69.4 (func FF), -337.1 (shift SS)
+     - 0 (global route)
+     - 61,850 router, 2,807 DRC markers
+     - 63.73% routed, 102,580 cells
    * - Final revision area (``rle-area.rst``)
      - ``b3d08fb``
      - synthesis of base and final
