@@ -21,6 +21,25 @@ source [file join $constraints spu_resets.sdc]
 # so hold into it from the register bus clock is not timed during shift
 set_false_path -hold -from [get_clocks hclk] -to [get_pins *u_request_sync.sync_meta_q*/D]
 
+# functional data inputs
+# With scan_en high every scan flop takes its scan input, so nothing is captured at its D pin while shifting.
+# The crossings between the two clocks, which have no hold check in func, are therefore not timed for hold
+# into D pins here either. Scan inputs, lockup latches and paths within one clock stay timed.
+set core_data {}
+foreach pin [all_registers -clock clk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend core_data $pin
+  }
+}
+set bus_data {}
+foreach pin [all_registers -clock hclk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend bus_data $pin
+  }
+}
+set_false_path -hold -from [get_clocks hclk] -to $core_data
+set_false_path -hold -from [get_clocks clk] -to $bus_data
+
 # port budgets, a quarter of the period
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

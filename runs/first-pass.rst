@@ -115,8 +115,17 @@ The ``shift`` hold misses run from the register bus's held request
 register (``clk``). In ``func`` that crossing is bounded by
 ``set_max_delay`` and has no hold check. In ``shift`` both clocks share an
 edge, and the path into the scan flops' D pins is timed although scan_en
-selects their scan input. The shift constraints need the same treatment of
-that crossing, which this run does not have.
+selects their scan input. The shift constraints now leave out hold from
+either clock into the other clock's D pins, and keep the scan inputs, the
+lockup latches and every path within one clock. ``signoff run --only
+slack,exceptions,sdc,constrained`` with that change on this database gave
+``shift`` hold of -63.5 ps at SS, the same SRAM read register as in ``func``,
+and the exceptions check passed apart from its stale pending row. The
+remaining ``shift`` miss is output hold on ``scan_out[15]`` (-167.3 ps at SS),
+where chain 15 ends on a register-bus flop (``u_regs.u_slave.request_write``)
+while the scan outputs are budgeted against ``clk``. The sdc and constrained
+checks of that run were cut off by its 40-minute time limit, so they are not
+judged for the change.
 
 The ``func`` hold misses are SRAM read data registers
 (``g_bank[11].u_bank.rd_data[117]``, -63.5 ps at SS) and lane key registers
