@@ -43,7 +43,7 @@ been removed. What is still open, with its figures, stands in
 | Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
 | Setup at SS with OCV, `func` | no negative slack | -385.6 ps (1,522 endpoints), from the core reset register to the clock-gate enables | sign-off run, `bd9d359` |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
-| Setup and hold, `shift` | no negative slack | setup +923.8 ps; hold -337.1 ps at SS, on the register-bus crossing into D pins that scan_en deselects | sign-off run, `bd9d359` |
+| Setup and hold, `shift` | no negative slack | setup +923.8 ps; hold -337.1 ps at SS, on the register-bus crossing into D pins that scan_en deselects; with the shift constraints of `5578d33`, hold -63.5 ps (an SRAM read register) and output hold -167.3 ps on `scan_out[15]` | sign-off run, `bd9d359`; `signoff run --only slack,exceptions,sdc,constrained` on the same database |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (no limit) | `clk` 310.1 to 662.7 ps at SS, spread 352.6 ps (181.5 ps from the 1st to the 99th percentile); SRAM clocks 79.8 to 160.9 ps ahead of their registers | `scripts/clock_skew.tcl` on the first pass, extracted parasitics, `bd9d359` |
 | Global route overflow | none before detailed routing | 0 (layer adjustments by layer; 2,113 after 15 rounds with the stock ones) | `runs/first-route.rst`, `2bfe915` |
@@ -68,8 +68,8 @@ the routed database, the four-state run, RTL freeze and the fixed outline.
 
 Open: a full detailed route (the first pass keeps round 0's violations);
 setup in `func`, where the reset-to-clock-gate paths miss by 385.6 ps; hold
-in `func` at the SRAM read and lane key registers; hold in `shift` on the
-register-bus crossing, which the shift constraints still time; clock port
+in `func` at the SRAM read and lane key registers; output hold in `shift`
+on `scan_out[15]`, whose chain ends on a register-bus flop; clock port
 skew, insertion of up to 663 ps and one clock pin's slew; slew on the
 reset's buffer chains; the M6 crossings over the innermost columns, 27%
 above the plan's budget; routing congestion in the band above the west
@@ -78,9 +78,12 @@ The final revision's run-length decoder exists as a patch in `eco/final/`,
 with a unit testbench, whose area fits the outline at synthesis but whose
 timing is not closed and which the top-level testbench has not run.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `5f18d0c` in
-3,039 s with `CI_CORES=1`, beside a 14-thread detailed route. That, and the
-earlier 1,725 s on 14 cores at `f0f4c73`, miss the 20-minute aim.
+CI passed all 8 steps from a clean clone with an empty HOME at `5578d33` in
+1,734 s on 14 cores, which misses the 20-minute aim. Its early run on the
+placed database also passed the sdc, exceptions and constrained checks with
+the new shift constraints. Earlier passes took 1,869 s on 12 cores at
+`d310110` and 3,039 s with `CI_CORES=1` beside a 14-thread route at
+`5f18d0c`.
 
 No single run has gone from a clean checkout to GDS. The stages that built
 the first pass took about 4 h 30 min in all, most of it in global routing
