@@ -73,9 +73,9 @@ The frozen netlist has 78,741 cells (37,705 um2 with the macros) against
 Open
 ----
 
-- The routed database of this session's run comes from the RTL before the
+- The routed database of the first pass (``first-pass.rst``) comes from the RTL before the
   freeze. The frozen RTL has not yet been placed or routed.
 - The path from the core reset register to the clock gates' enables, the
   worst at global route, did not change the RTL. It is to be closed in the
-  flow, by clocking the reset register early (useful skew) and buffering its
-  net, which has not been tried yet.
+  flow. A trial tree for the reset net did not help (``first-pass.rst``), and
+  clocking the reset register early (useful skew) has not been tried.
