@@ -98,6 +98,15 @@ this folder gives the details.
      - 0 (global route)
      - 61,850 router, 2,807 DRC markers
      - 63.73% routed, 102,580 cells
+   * - Shift constraints on the first pass (``first-pass.rst``)
+     - ``5578d33`` constraints, ``bd9d359`` database
+     - ``signoff run --only slack,exceptions,sdc,constrained``
+     - as the first pass in ``func``
+     -
+     - -63.5 (shift SS, was -337.1); output hold -167.3 on ``scan_out[15]``
+     -
+     - not run
+     - sdc and constrained cut off by the run's time limit
    * - Final revision area (``rle-area.rst``)
      - ``b3d08fb``
      - synthesis of base and final

@@ -30,13 +30,13 @@ been removed. What is still open, with its figures, stands in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lookup throughput | at least 750 bounds per kcycle | 750.0 | sign-off run, bench `test=workload,seed=1`, `bd9d359`; 750.0 on the frozen RTL (`runs/rtl-freeze.rst`) |
-| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | as above |
-| Testbench | every run passes | 10 of 10 runs pass | sign-off run, `bd9d359`; frozen RTL, `runs/rtl-freeze.rst` |
-| Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359`; synthesized netlist only for the frozen RTL |
+| Lookup throughput | at least 750 bounds per kcycle | 750.0 | sign-off run, bench `test=workload,seed=1`, `bd9d359`; 750.0 on the frozen RTL, `ae7b304` (`runs/rtl-freeze.rst`) |
+| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | sign-off run, bench `test=workload,seed=1`, `bd9d359`; 1000.0 on the frozen RTL, `ae7b304` |
+| Testbench | every run passes | 10 of 10 runs pass | sign-off run, `bd9d359`; frozen RTL, `ae7b304` (`runs/rtl-freeze.rst`) |
+| Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359`; 10 of 10 on the synthesized netlist only for the frozen RTL, `ae7b304` |
 | Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off run, `bd9d359`, and frozen RTL |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off run, `bd9d359`, and frozen RTL |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off run, `bd9d359`, and frozen RTL, `ae7b304` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off run, `bd9d359`, and frozen RTL, `ae7b304` |
 | Synthesized cells | about 48,000 planned | 78,919 with six lanes (plan corrected, `runs/lane-sizing.rst`); 78,741 for the frozen RTL | sign-off run, `bd9d359`; `runs/rtl-freeze.rst` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
 | Utilization | 52% (base) at the floorplan, scan-inserted netlist with taps | 51.94% for the frozen RTL at the floorplan; 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `runs/first-pass.rst` |
@@ -53,7 +53,7 @@ been removed. What is still open, with its figures, stands in
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | 1.68% (an estimate: SRAM power as their views state, supply fed over the M9 pins) | sign-off run, `bd9d359` |
 | Power | measured | 162.0 mW, 121.9 mW of it in the SRAMs (an estimate) | sign-off run, `bd9d359` |
-| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state`, first pass and frozen RTL |
+| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state` in `make signoff`, `bd9d359`; `scripts/four_state.sh` on the frozen RTL, `ae7b304` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops, 1,734 cycles, on the routed database | `scripts/scan_flush.sh` on `6_final.odb`, `bd9d359` |
 | Final revision area | at most 56/52 of the base | 1.070 at synthesis (estimate), with the run field as length less one | `runs/rle-area.rst`, `d0b6976` |
 
