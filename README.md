@@ -78,8 +78,9 @@ The final revision's run-length decoder exists as a patch in `eco/final/`,
 with a unit testbench, whose area fits the outline at synthesis but whose
 timing is not closed and which the top-level testbench has not run.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `5578d33` in
-1,734 s on 14 cores, which misses the 20-minute aim. Its early run on the
+CI passed all 8 steps from a clean clone with an empty HOME at `9870fbc` in
+1,642 s on 14 cores, and at `5578d33` in 1,734 s; both miss the 20-minute
+aim. Its early run on the
 placed database also passed the sdc, exceptions and constrained checks with
 the new shift constraints. Earlier passes took 1,869 s on 12 cores at
 `d310110` and 3,039 s with `CI_CORES=1` beside a 14-thread route at
