@@ -231,3 +231,20 @@ the test checks.
        follows that definition at 1.070 of the base's area at synthesis.
      - Unit testbench of the decoder in the final revision's patch, and the
        final revision's synthesis in runs/
+   * - R21
+     - The first layout's sign-off timing missed setup by 385.6 ps on 1,522
+       clock-gate enables. One synchronizer register drove the synchronous
+       reset of every unit and the reset term of every clock gate, through
+       buffer chains of 800 ps slew, launched at a late leaf of the tree and
+       captured at gates that sit high in it.
+     - High
+     - Fixed after the RTL freeze, with the sign-off report as the reason.
+       The synchronizer drives one register for each unit instance, each unit
+       registers it again beside its flops, and each clock gate with a reset
+       term registers it beside the gate, in step with the unit. Synthesis
+       keeps every copy. The core leaves reset two edges later than before,
+       and the ready and valid outputs still drop with the asynchronous reset
+       and rise only with the units behind them.
+     - Testbench runs test=reset (each reset alone, in mid traffic, and the
+       first access after each release) with the release at the fourth edge;
+       the flop counts of the synthesized netlist

@@ -498,8 +498,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``hresetn`` the register bus domain.
 Each is asserted asynchronously and released through two flops in its own
-clock, so that the domain leaves reset on the second rising edge of its clock
-after the release. Each reset must be held for at least four cycles of
+clock. The register bus domain leaves reset on the second rising edge of
+``hclk`` after ``hresetn`` rises, and the core domain on the fourth rising
+edge of ``clk`` after ``rst_n`` rises, because the core reset is distributed
+through two more register stages. Each reset must be held for at least four cycles of
 ``hclk`` so that the other domain sees it, and ``hresetn`` must then stay high
 for at least two.
 

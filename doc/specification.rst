@@ -99,8 +99,8 @@ Units
      - Reset synchronizers of ``clk`` and ``hclk``
 
 Every clock gate, synchronizer and SRAM macro sits behind a wrapper
-(``clock_gate``, ``reset_sync``, ``sync_2ff``, ``sram_256x128``,
-``sram_64x256``). The sizes are parameters of ``spu_pkg``: ``LANES`` (6),
+(``clock_gate``, ``reset_clock_gate``, ``reset_sync``, ``sync_2ff``,
+``sram_256x128``, ``sram_64x256``). The sizes are parameters of ``spu_pkg``: ``LANES`` (6),
 ``BANKS`` (16), ``PHASES`` (5), ``STEPS`` (8) and ``WINDOW`` (16).
 
 Lookup path
@@ -431,7 +431,8 @@ the synchronized acknowledge are both low. An access therefore takes about
 eight ``hclk`` cycles at the nominal clocks.
 
 The bus side learns of a core reset through a third two-flop synchronizer of
-the core's synchronized reset, which resets to the state "core in reset". An
+the register file's copy of the core reset (see Clocks, resets and modes),
+which resets to the state "core in reset". An
 access that starts while the core is seen in reset, or that waits for the core
 when the reset is seen, ends with the two-cycle ERROR response. The request
 register is reset with the bus domain and the acknowledge register with the
@@ -505,11 +506,27 @@ every figure that rests on them is an estimate.
 are active low, asserted asynchronously and released through a two-flop reset
 synchronizer in their own clock. Every other flop takes a synchronous reset
 from its domain's synchronized reset, because no ASAP7 scan flop has an
-asynchronous reset. Every ready and valid output of the core is gated by an
-AND with the core's synchronized reset, which asserts asynchronously. A
-registered ready alone would still accept a transfer at the first edge of the
-reset (R5). What a reset of one domain alone does is given in the Interface
-document, section Resets.
+asynchronous reset.
+
+The core reset reaches its loads through two more register stages. The
+synchronizer drives one register for each unit instance (each lane, each bank,
+the ingress, arbiter, crossbar, loader, result queue, code buffer, filter and
+the register file), and each unit registers that signal again beside its own
+flops. Every clock gate with a reset term registers the same signal beside
+the gate, so that the gate's reset term and the unit's flops change at the
+same edge. The bus side's copy of the core reset is such a second-stage
+register in the register bus. No register of the distribution drives more
+than about 300 loads, and synthesis keeps every copy. The core therefore
+leaves reset on the fourth rising edge of ``clk`` after ``rst_n`` rises, and
+its synchronous reset takes hold on the third edge after ``rst_n`` falls.
+
+Every ready and valid output of the core is gated by an AND with the core's
+synchronized reset, which asserts asynchronously, and with a second-stage
+register of the distribution beside the port, which releases the output at
+the edge at which the units behind it leave reset. A registered ready alone
+would still accept a transfer at the first edge of the reset (R5). What a
+reset of one domain alone does is given in the Interface document, section
+Resets.
 
 The AHB-Lite slave cannot refuse an address phase, and a master may start a
 transfer at the first rising edge of ``hclk`` after ``hresetn`` rises, while
@@ -526,7 +543,9 @@ Clock gates are ICG cells behind the ``clock_gate`` wrapper and gate every
 register group that has an enable and more than a few bits. Their test enable
 is ``scan_en``. Every gate's enable includes its domain's reset
 (``enable | !rst_n``), so that a synchronous reset reaches the registers
-behind a closed gate (R6). The held registers of the register handshake take
+behind a closed gate (R6). In the core domain the reset term comes from a
+register beside the gate (``reset_clock_gate``), in step with the unit's own
+reset register. The held registers of the register handshake take
 no reset and are the exception.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high).

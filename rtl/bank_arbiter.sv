@@ -2,7 +2,7 @@ module bank_arbiter
   import spu_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_in_n,
   input  logic                    scan_en,
 
   input  logic                    job_valid,
@@ -20,6 +20,11 @@ module bank_arbiter
   output logic [LANES*JOB_W-1:0]  dispatch_job,
   output logic                    search_idle
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   logic [WINDOW-1:0] entry_valid_q;
   logic [JOB_W-1:0] entry_job [WINDOW];
@@ -48,9 +53,10 @@ module bank_arbiter
     logic entry_clock;
     logic [JOB_W-1:0] job_q;
 
-    clock_gate u_entry_gate (
+    reset_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((insert & free_onehot[e]) | !rst_n),
+      .enable      (insert & free_onehot[e]),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
@@ -120,9 +126,10 @@ module bank_arbiter
   // a new entry is younger than every valid one
   logic order_clock;
 
-  clock_gate u_order_gate (
+  reset_clock_gate u_order_gate (
     .clk         (clk),
-    .enable      (insert | !rst_n),
+    .enable      (insert),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (order_clock)
   );
@@ -154,9 +161,10 @@ module bank_arbiter
     end
   end
 
-  clock_gate u_dispatch_gate (
+  reset_clock_gate u_dispatch_gate (
     .clk         (clk),
-    .enable      (dispatch | !rst_n),
+    .enable      (dispatch),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (dispatch_clock)
   );

@@ -2,7 +2,7 @@ module bank_crossbar
   import spu_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_in_n,
   input  logic                    scan_en,
 
   input  logic [LANES-1:0]        req_valid,
@@ -15,6 +15,11 @@ module bank_crossbar
 
   output logic [LANES*WORD_W-1:0] ret_data
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   // banks 0 to 5 and 10 to 15 stand in the outer columns of the wings
   localparam int OUTER = 6;

@@ -2,7 +2,7 @@ module code_fifo
   import spu_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_in_n,
   input  logic              scan_en,
 
   input  logic              in_valid,
@@ -13,6 +13,11 @@ module code_fifo
   input  logic              out_ready,
   output logic [BEAT_W-1:0] out_data
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int DATA_W = CODE_W * CODE_LANES;
   localparam int SIDE_W = BEAT_W - DATA_W;

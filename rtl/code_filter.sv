@@ -2,7 +2,7 @@ module code_filter
   import spu_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                         rst_in_n,
   input  logic                         scan_en,
 
   input  logic                         in_valid,
@@ -22,6 +22,11 @@ module code_filter
   output logic                         bmp_tlast,
   output logic [4:0]                   bmp_tuser
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int ENTRY_W = BITMAP_W + 6;
   localparam int HOLD = 3;
@@ -61,9 +66,10 @@ module code_filter
 
   logic active_clock;
 
-  clock_gate u_active_gate (
+  reset_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (apply | !rst_n),
+    .enable      (apply),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (active_clock)
   );
@@ -158,9 +164,10 @@ module code_filter
 
   logic head_clock;
 
-  clock_gate u_head_gate (
+  reset_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_skid | head_from_stage | !rst_n),
+    .enable      (head_from_skid | head_from_stage),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (head_clock)
   );

@@ -2,7 +2,7 @@ module dict_bank
   import spu_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_in_n,
   input  logic              scan_en,
 
   input  logic              rd_en,
@@ -14,6 +14,11 @@ module dict_bank
 
   output logic [WORD_W-1:0] rd_data
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   // bank address register
   logic             access_q;
@@ -34,9 +39,10 @@ module dict_bank
     end
   end
 
-  clock_gate u_row_gate (
+  reset_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (rd_en | wr_en | !rst_n),
+    .enable      (rd_en | wr_en),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (row_clk)
   );
@@ -50,9 +56,10 @@ module dict_bank
   logic [WORD_W-1:0] wr_data_q;
   logic              wr_data_clk;
 
-  clock_gate u_write_gate (
+  reset_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (wr_en | !rst_n),
+    .enable      (wr_en),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (wr_data_clk)
   );
@@ -77,9 +84,10 @@ module dict_bank
   logic [WORD_W-1:0] rd_data_q;
   logic              rd_data_clk;
 
-  clock_gate u_read_gate (
+  reset_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_done_q | !rst_n),
+    .enable      (read_done_q),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (rd_data_clk)
   );

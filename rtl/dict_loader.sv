@@ -2,7 +2,7 @@ module dict_loader
   import spu_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_in_n,
   input  logic                    scan_en,
 
   input  logic                    dict_tvalid,
@@ -21,6 +21,11 @@ module dict_loader
   output logic                    page_valid,
   output logic                    page_loading
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int INDEX_W = BANK_W + ROW_W;
 
@@ -110,9 +115,10 @@ module dict_loader
     end
   end
 
-  clock_gate u_write_gate (
+  reset_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (beat | !rst_n),
+    .enable      (beat),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (write_clock)
   );
@@ -127,9 +133,10 @@ module dict_loader
     logic fence_clock;
     logic [WORD_W-1:0] fence_q;
 
-    clock_gate u_fence_gate (
+    reset_clock_gate u_fence_gate (
       .clk         (clk),
-      .enable      ((wr_en_q[b] & (wr_row_q == '0)) | !rst_n),
+      .enable      (wr_en_q[b] & (wr_row_q == '0)),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (fence_clock)
     );

@@ -2,7 +2,7 @@ module lookup_ingress
   import spu_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_in_n,
   input  logic                    scan_en,
 
   input  logic                    lkup_valid,
@@ -23,6 +23,11 @@ module lookup_ingress
 
   output logic                    idle
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int BYTES = WORD_W / 8;
   localparam int LEN_W = 5;
@@ -130,16 +135,18 @@ module lookup_ingress
   logic skid_clock;
   logic port_clock;
 
-  clock_gate u_skid_gate (
+  reset_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_fill | !rst_n),
+    .enable      (skid_fill),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (skid_clock)
   );
 
-  clock_gate u_port_gate (
+  reset_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_fill | !rst_n),
+    .enable      (port_fill),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (port_clock)
   );
@@ -198,9 +205,10 @@ module lookup_ingress
 
   logic s1_clock;
 
-  clock_gate u_s1_gate (
+  reset_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (s1_fill | !rst_n),
+    .enable      (s1_fill),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (s1_clock)
   );
@@ -265,9 +273,10 @@ module lookup_ingress
 
   logic s2_clock;
 
-  clock_gate u_s2_gate (
+  reset_clock_gate u_s2_gate (
     .clk         (clk),
-    .enable      (s2_fill | !rst_n),
+    .enable      (s2_fill),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (s2_clock)
   );

@@ -4,7 +4,7 @@ module reg_bus
   input  logic                         hclk,
   input  logic                         bus_rst_n,
   input  logic                         clk,
-  input  logic                         core_rst_n,
+  input  logic                         core_rst_in_n,
   input  logic                         scan_en,
 
   input  logic                         ahb_sel,
@@ -37,6 +37,11 @@ module reg_bus
   logic        acknowledge;
   logic [31:0] response;
 
+  // The bus side sees the core reset from a register in step with the register file's own.
+  logic        core_rst_n;
+
+  (* keep *) always_ff @(posedge clk) core_rst_n <= core_rst_in_n;
+
   // hclk side
   ahb_slave u_slave (
     .hclk            (hclk),
@@ -64,7 +69,7 @@ module reg_bus
   // clk side
   reg_file u_register_file (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_in_n        (core_rst_in_n),
     .scan_en         (scan_en),
     .request         (request),
     .request_write   (request_write),

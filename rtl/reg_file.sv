@@ -2,7 +2,7 @@ module reg_file
   import spu_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                         rst_in_n,
   input  logic                         scan_en,
 
   input  logic                         request,
@@ -23,6 +23,11 @@ module reg_file
   input  logic [PREDICATES*CODE_W-1:0] active_lo,
   input  logic [PREDICATES*CODE_W-1:0] active_hi
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int SIDES = 2 * PREDICATES;
   localparam int RESULT_CODE_W = RES_MATCHED_LSB - RES_CODE_LSB;
@@ -147,9 +152,10 @@ module reg_file
     assign armed_next[side] = bind_write[side] ? command_wdata_q[31] : armed_q[side] & !limit_write[side] & !result_hit[side];
 
     // shadow limit
-    clock_gate u_limit_gate (
+    reset_clock_gate u_limit_gate (
       .clk         (clk),
-      .enable      (limit_write[side] | (result_hit[side] & result_ok) | !rst_n),
+      .enable      (limit_write[side] | (result_hit[side] & result_ok)),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (limit_clock)
     );
@@ -165,9 +171,10 @@ module reg_file
     end
 
     // bind tag
-    clock_gate u_tag_gate (
+    reset_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (bind_write[side] | !rst_n),
+      .enable      (bind_write[side]),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (tag_clock)
     );

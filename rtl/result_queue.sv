@@ -2,7 +2,7 @@ module result_queue
   import spu_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                      rst_in_n,
   input  logic                      scan_en,
 
   input  logic [LANES-1:0]          lane_res_valid,
@@ -17,6 +17,11 @@ module result_queue
   input  logic                      res_ready,
   output logic [RESULT_W-1:0]       res_data
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int LANE_DEPTH = 8;
   localparam int LANE_PTR_W = 3;
@@ -66,9 +71,10 @@ module result_queue
       logic entry_clock;
       logic [RESULT_W-1:0] result_q;
 
-      clock_gate u_entry_gate (
+      reset_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((push & (write_q == LANE_PTR_W'(e))) | !rst_n),
+        .enable      (push & (write_q == LANE_PTR_W'(e))),
+        .rst_n       (rst_in_n),
         .test_enable (scan_en),
         .gclk        (entry_clock)
       );
@@ -120,9 +126,10 @@ module result_queue
     logic entry_clock;
     logic [RESULT_W-1:0] result_q;
 
-    clock_gate u_entry_gate (
+    reset_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((imm_push & (imm_write_q == IMM_PTR_W'(e))) | !rst_n),
+      .enable      (imm_push & (imm_write_q == IMM_PTR_W'(e))),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
@@ -201,9 +208,10 @@ module result_queue
     end
   end
 
-  clock_gate u_res_gate (
+  reset_clock_gate u_res_gate (
     .clk         (clk),
-    .enable      (send | !rst_n),
+    .enable      (send),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (res_clock)
   );

@@ -2,7 +2,7 @@ module search_lane
   import spu_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_in_n,
   input  logic                scan_en,
 
   input  logic                dispatch_valid,
@@ -21,6 +21,11 @@ module search_lane
   output logic [RESULT_W-1:0] res_data,
   output logic                idle
 );
+
+  // unit reset
+  logic rst_n;
+
+  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 
   localparam int BYTES = WORD_W / 8;
   localparam int DIFF_W = 5;
@@ -142,9 +147,10 @@ module search_lane
     end
   end
 
-  clock_gate u_preload_gate (
+  reset_clock_gate u_preload_gate (
     .clk         (clk),
-    .enable      (pick_valid | !rst_n),
+    .enable      (pick_valid),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (preload_clk)
   );
@@ -262,9 +268,10 @@ module search_lane
     logic              job_clk;
     logic              step_clk;
 
-    clock_gate u_job_gate (
+    reset_clock_gate u_job_gate (
       .clk         (clk),
-      .enable      ((slot_q[c] & dispatch_valid) | !rst_n),
+      .enable      (slot_q[c] & dispatch_valid),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (job_clk)
     );
@@ -277,9 +284,10 @@ module search_lane
       bank_q <= job_bank;
     end
 
-    clock_gate u_step_gate (
+    reset_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      ((slot_q[c] & (dispatch_valid | continuing)) | !rst_n),
+      .enable      (slot_q[c] & (dispatch_valid | continuing)),
+      .rst_n       (rst_in_n),
       .test_enable (scan_en),
       .gclk        (step_clk)
     );
@@ -372,9 +380,10 @@ module search_lane
     end
   end
 
-  clock_gate u_result_gate (
+  reset_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (finishing | !rst_n),
+    .enable      (finishing),
+    .rst_n       (rst_in_n),
     .test_enable (scan_en),
     .gclk        (result_clk)
   );

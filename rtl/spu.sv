@@ -63,6 +63,43 @@ module spu
     .rst_n   (bus_rst_n)
   );
 
+  // The synchronized core reset fans out through one register a unit, and each unit registers
+  // it once more beside its own flops and clock gates, so that no stage drives more than a few
+  // hundred loads. Units leave reset two edges after the synchronizer.
+  logic              ingress_rst_n;
+  logic              arbiter_rst_n;
+  logic [LANES-1:0]  lane_rst_n;
+  logic              crossbar_rst_n;
+  logic [BANKS-1:0]  bank_rst_n;
+  logic              loader_rst_n;
+  logic              results_rst_n;
+  logic              code_fifo_rst_n;
+  logic              filter_rst_n;
+  logic              regs_rst_n;
+  logic              port_rst_n;
+  logic [4:0]        port_released_q;
+
+  (* keep *) always_ff @(posedge clk) ingress_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) arbiter_rst_n <= core_rst_n;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge clk) lane_rst_n[lane] <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) crossbar_rst_n <= core_rst_n;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk) bank_rst_n[bank] <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) loader_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) results_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) code_fifo_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) filter_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) regs_rst_n <= core_rst_n;
+  (* keep *) always_ff @(posedge clk) port_rst_n <= core_rst_n;
+  for (genvar port = 0; port < 5; port++) begin : g_port_reset
+    (* keep *) always_ff @(posedge clk) port_released_q[port] <= port_rst_n;
+  end
+
   // lookup path
   logic                      ingress_ready;
   logic                      accept_enable;
@@ -79,7 +116,7 @@ module spu
 
   lookup_ingress u_ingress (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_in_n      (ingress_rst_n),
     .scan_en       (scan_en),
     .lkup_valid    (lkup_valid),
     .lkup_ready    (ingress_ready),
@@ -107,7 +144,7 @@ module spu
 
   bank_arbiter u_arbiter (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_in_n       (arbiter_rst_n),
     .scan_en        (scan_en),
     .job_valid      (job_valid),
     .job            (job),
@@ -133,7 +170,7 @@ module spu
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     search_lane u_lane (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_in_n       (lane_rst_n[lane]),
       .scan_en        (scan_en),
       .dispatch_valid (dispatch_valid[lane]),
       .dispatch_job   (dispatch_job[lane*JOB_W +: JOB_W]),
@@ -160,7 +197,7 @@ module spu
 
   bank_crossbar u_crossbar (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_in_n     (crossbar_rst_n),
     .scan_en      (scan_en),
     .req_valid    (req_valid),
     .req_bank     (req_bank),
@@ -174,7 +211,7 @@ module spu
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     dict_bank u_bank (
       .clk     (clk),
-      .rst_n   (core_rst_n),
+      .rst_in_n (bank_rst_n[bank]),
       .scan_en (scan_en),
       .rd_en   (bank_rd_en[bank]),
       .rd_row  (bank_rd_row[bank*ROW_W +: ROW_W]),
@@ -189,7 +226,7 @@ module spu
 
   dict_loader u_loader (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_in_n      (loader_rst_n),
     .scan_en       (scan_en),
     .dict_tvalid   (dict_tvalid),
     .dict_tready   (loader_ready),
@@ -212,7 +249,7 @@ module spu
 
   result_queue u_results (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_in_n       (results_rst_n),
     .scan_en        (scan_en),
     .lane_res_valid (lane_res_valid),
     .lane_res_data  (lane_res_data),
@@ -240,7 +277,7 @@ module spu
 
   code_fifo u_code_fifo (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_in_n  (code_fifo_rst_n),
     .scan_en   (scan_en),
     .in_valid  (code_tvalid),
     .in_ready  (fifo_in_ready),
@@ -252,7 +289,7 @@ module spu
 
   code_filter u_filter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_in_n     (filter_rst_n),
     .scan_en      (scan_en),
     .in_valid     (fifo_out_valid),
     .in_ready     (fifo_out_ready),
@@ -272,39 +309,39 @@ module spu
 
   // register bus
   reg_bus u_regs (
-    .hclk         (hclk),
-    .bus_rst_n    (bus_rst_n),
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
-    .ahb_sel      (ahb_sel),
-    .ahb_addr     (ahb_addr),
-    .ahb_trans    (ahb_trans),
-    .ahb_write    (ahb_write),
-    .ahb_size     (ahb_size),
-    .ahb_ready    (ahb_ready),
-    .ahb_wdata    (ahb_wdata),
-    .ahb_rdata    (ahb_rdata),
-    .ahb_readyout (ahb_readyout),
-    .ahb_resp     (ahb_resp),
-    .page_valid   (page_valid),
-    .page_loading (page_loading),
-    .res_fire     (res_fire),
-    .res_data     (queue_data),
-    .commit_ready (commit_ready),
-    .commit_done  (commit_done),
-    .shadow_lo    (shadow_lo),
-    .shadow_hi    (shadow_hi),
-    .active_lo    (active_lo),
-    .active_hi    (active_hi)
+    .hclk          (hclk),
+    .bus_rst_n     (bus_rst_n),
+    .clk           (clk),
+    .core_rst_in_n (regs_rst_n),
+    .scan_en       (scan_en),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_ready     (ahb_ready),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_rdata     (ahb_rdata),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_resp      (ahb_resp),
+    .page_valid    (page_valid),
+    .page_loading  (page_loading),
+    .res_fire      (res_fire),
+    .res_data      (queue_data),
+    .commit_ready  (commit_ready),
+    .commit_done   (commit_done),
+    .shadow_lo     (shadow_lo),
+    .shadow_hi     (shadow_hi),
+    .active_lo     (active_lo),
+    .active_hi     (active_hi)
   );
 
   // handshake outputs drop with the reset, ahead of the first edge
-  assign lkup_ready = ingress_ready & core_rst_n;
-  assign dict_tready = loader_ready & core_rst_n;
-  assign code_tready = fifo_in_ready & core_rst_n;
-  assign res_valid = queue_valid & core_rst_n;
-  assign bmp_tvalid = filter_valid & core_rst_n;
+  assign lkup_ready = ingress_ready & core_rst_n & port_released_q[0];
+  assign dict_tready = loader_ready & core_rst_n & port_released_q[1];
+  assign code_tready = fifo_in_ready & core_rst_n & port_released_q[2];
+  assign res_valid = queue_valid & core_rst_n & port_released_q[3];
+  assign bmp_tvalid = filter_valid & core_rst_n & port_released_q[4];
   assign res_data = queue_data;
   assign res_fire = res_valid & res_ready;
 

@@ -62,9 +62,9 @@ reason = "the tester holds both resets inactive while shifting, and reset_sync s
 # register handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_slave.request*", "u_regs.u_register_file.acknowledge*", "u_core_reset.*"]
+from = ["u_regs.u_slave.request*", "u_regs.u_register_file.acknowledge*", "u_regs.core_rst_n*"]
 to = ["*sync_meta_q"]
-reason = "request and acknowledge of the four-phase handshake, and the core reset seen from the bus side"
+reason = "request and acknowledge of the four-phase handshake, and the register bus copy of the core reset seen from the bus side"
 
 [[crossing]]
 scheme = "qualified"

@@ -635,7 +635,7 @@ module spu_tb;
       if (checking) check_quiet("core in reset");
       if (rst_n) begin
         core_release_edges++;
-        if (core_release_edges == 2) core_reset = 0;
+        if (core_release_edges == 4) core_reset = 0;
       end
     end else begin
       lookup_fire = lkup_valid && lkup_ready;
@@ -1089,7 +1089,7 @@ module spu_tb;
   // returns the time in ps of the edge at which the core leaves reset
   task automatic release_core_reset(output longint leave_ps);
     @(posedge clk);
-    leave_ps = time_ps() + longint'(3.0 * period_ns * 1000.0);
+    leave_ps = time_ps() + longint'(5.0 * period_ns * 1000.0);
 
     // a bus access queued for the release is timed a core cycle ahead, so that no bus edge slips past it
     foreach (ahb_queue[position]) begin
