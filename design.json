@@ -13,6 +13,7 @@
     "rtl/lookup_ingress.sv",
     "rtl/reg_bus.sv",
     "rtl/reg_file.sv",
+    "rtl/reset_clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/result_queue.sv",
     "rtl/search_lane.sv",
