@@ -244,7 +244,11 @@ the test checks.
        term registers it beside the gate, in step with the unit. Synthesis
        keeps every copy. The core leaves reset two edges later than before,
        and the ready and valid outputs still drop with the asynchronous reset
-       and rise only with the units behind them.
+       and rise only with the units behind them. A reading of the change
+       against the requirements found that a pulse shorter than a clock
+       period could reach the port copy one edge after a unit's copy, so the
+       ports also take the first-stage copy.
      - Testbench runs test=reset (each reset alone, in mid traffic, and the
-       first access after each release) with the release at the fourth edge;
-       the flop counts of the synthesized netlist
+       first access after each release) with the release at the fourth edge,
+       the four-state simulation from the third edge after the fall, and the
+       flop counts of the synthesized netlist

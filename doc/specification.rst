@@ -431,7 +431,7 @@ the synchronized acknowledge are both low. An access therefore takes about
 eight ``hclk`` cycles at the nominal clocks.
 
 The bus side learns of a core reset through a third two-flop synchronizer of
-the register file's copy of the core reset (see Clocks, resets and modes),
+the register bus's copy of the core reset (see Clocks, resets and modes),
 which resets to the state "core in reset". An
 access that starts while the core is seen in reset, or that waits for the core
 when the reset is seen, ends with the two-cycle ERROR response. The request
@@ -518,12 +518,16 @@ same edge. The bus side's copy of the core reset is such a second-stage
 register in the register bus. No register of the distribution drives more
 than about 300 loads, and synthesis keeps every copy. The core therefore
 leaves reset on the fourth rising edge of ``clk`` after ``rst_n`` rises, and
-its synchronous reset takes hold on the third edge after ``rst_n`` falls.
+its synchronous reset takes hold on the third edge after ``rst_n`` falls, or
+on the fourth where the fall comes too close to an edge for every copy to
+see it there.
 
 Every ready and valid output of the core is gated by an AND with the core's
-synchronized reset, which asserts asynchronously, and with a second-stage
-register of the distribution beside the port, which releases the output at
-the edge at which the units behind it leave reset. A registered ready alone
+synchronized reset, which asserts asynchronously, and with a first-stage and
+a second-stage register of the distribution beside the port. The second
+releases the output at the edge at which the units behind it leave reset,
+and the first keeps it low where a short reset pulse reaches the units' copies
+one edge apart. A registered ready alone
 would still accept a transfer at the first edge of the reset (R5). What a
 reset of one domain alone does is given in the Interface document, section
 Resets.
@@ -541,9 +545,9 @@ transfer is taken during the reset itself.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper and gate every
 register group that has an enable and more than a few bits. Their test enable
-is ``scan_en``. Every gate's enable includes its domain's reset
-(``enable | !rst_n``), so that a synchronous reset reaches the registers
-behind a closed gate (R6). In the core domain the reset term comes from a
+is ``scan_en``. The enable of every gate whose registers take a reset
+includes its domain's reset (``enable | !rst_n``), so that a synchronous reset
+reaches the registers behind a closed gate (R6). In the core domain the reset term comes from a
 register beside the gate (``reset_clock_gate``), in step with the unit's own
 reset register. The held registers of the register handshake take
 no reset and are the exception.

@@ -336,12 +336,13 @@ module spu
     .active_hi     (active_hi)
   );
 
-  // handshake outputs drop with the reset, ahead of the first edge
-  assign lkup_ready = ingress_ready & core_rst_n & port_released_q[0];
-  assign dict_tready = loader_ready & core_rst_n & port_released_q[1];
-  assign code_tready = fifo_in_ready & core_rst_n & port_released_q[2];
-  assign res_valid = queue_valid & core_rst_n & port_released_q[3];
-  assign bmp_tvalid = filter_valid & core_rst_n & port_released_q[4];
+  // Handshake outputs drop with the reset, ahead of the first edge. The first-stage term keeps
+  // them low where a short pulse reaches the port copy one edge later than a unit's copy.
+  assign lkup_ready = ingress_ready & core_rst_n & port_rst_n & port_released_q[0];
+  assign dict_tready = loader_ready & core_rst_n & port_rst_n & port_released_q[1];
+  assign code_tready = fifo_in_ready & core_rst_n & port_rst_n & port_released_q[2];
+  assign res_valid = queue_valid & core_rst_n & port_rst_n & port_released_q[3];
+  assign bmp_tvalid = filter_valid & core_rst_n & port_rst_n & port_released_q[4];
   assign res_data = queue_data;
   assign res_fire = res_valid & res_ready;
 

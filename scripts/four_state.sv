@@ -131,8 +131,9 @@ module four_state_tb;
 
   initial begin
     // reset both domains
+    // the core's synchronous reset takes hold at the third clk edge after the fall
     wait (dut.core_rst_n === 1'b0 && dut.bus_rst_n === 1'b0);
-    @(posedge clk);
+    repeat (3) @(posedge clk);
     @(posedge hclk);
     checking = 1'b1;
     repeat (8) @(posedge hclk);
