@@ -1231,6 +1231,42 @@ module spu_tb;
     while (cycle < window_end) @(posedge clk);
   endtask
 
+  // with no stage waiting every result takes the same time, at most the lookup path's 48 cycles
+  task automatic check_search_latency();
+    localparam int PATH_CYCLES = 48;
+    localparam int BURST = spu_pkg::LANES * spu_pkg::PHASES;
+
+    longint accepted_at [logic [23:0]];
+    longint latency;
+    longint first_latency = -1;
+    int     results = 0;
+    longint stop;
+
+    // consecutive lookups reach consecutive slots, so each phase gets six lookups on six banks
+    for (int index = 0; index < BURST; index++) begin
+      lookup_bank = index % BANKS;
+      lookup_queue.push_back(workload_lookup());
+    end
+    lookup_bank = -1;
+
+    stop = cycle + PATH_CYCLES + 4 * BURST;
+    while (results < BURST && cycle < stop) begin
+      @(posedge clk);
+      if (lkup_valid && lkup_ready) accepted_at[lkup_data[159:136]] = cycle;
+      if (res_valid && res_ready && accepted_at.exists(res_data[47:24])) begin
+        latency = cycle - accepted_at[res_data[47:24]];
+        if (first_latency < 0) first_latency = latency;
+        if (latency != first_latency || latency > PATH_CYCLES) begin
+          fail($sformatf("result %s left %0d cycles after its lookup, the first of the burst after %0d",
+                         describe_result(res_data), latency, first_latency));
+        end
+        results++;
+      end
+    end
+    $display("search latency in an idle block: %0d cycles", first_latency);
+    if (results < BURST) fail($sformatf("%0d of %0d results of the latency burst", results, BURST));
+  endtask
+
   task automatic test_workload();
     build_random_page(2, 20);
     load_page();
@@ -1265,6 +1301,9 @@ module spu_tb;
     lookup_bank = -1;
     lookup_auto = 0;
     drain();
+
+    // latency of a burst that no bank, context or credit holds up
+    check_search_latency();
 
     // lookups that need no search
     /*verilator unroll_disable*/
