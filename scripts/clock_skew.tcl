@@ -91,10 +91,11 @@ proc arrival {pin_name kind} {
 }
 
 set failed 0
+# SRAMs by master, since the timer's instance names lose the database's escapes
 set sram_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict set sram_masters [$inst getName] 1
+    dict set sram_masters [[$inst getMaster] getName] 1
   }
 }
 
@@ -106,7 +107,7 @@ foreach clock_name {clk hclk} {
   set unclocked {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set name [get_full_name $pin]
-    if {[dict exists $sram_masters [get_full_name [$pin instance]]]} {
+    if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
       continue
     }
     set max [arrival $name arrival_max_rise]
