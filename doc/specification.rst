@@ -744,7 +744,7 @@ The 8,500 µm² is an estimate. The first synthesis replaces it with the
 measured standard-cell area, and the core area, height and width are derived
 again from that figure by the same steps.
 
-The 16 bank SRAMs stand unrotated in eight columns of two, 168 µm tall. Four
+The 16 bank SRAMs stand in eight columns of two, 168 µm tall. Four
 columns form the west wing (banks 0 to 7) and four the east wing (banks 8 to
 15). Between the wings runs the spine. It holds the lanes, the final return
 select, the arbiter, the fences and the result queue, with lookups and results
@@ -757,7 +757,7 @@ and the two code-buffer SRAMs sit in the spine's south half.
 
    * - Column, west to east
      - Banks
-     - Orientation
+     - Orientation of the upper bank
      - Pins face
    * - West 1
      - 0, 1
@@ -792,6 +792,17 @@ and the two code-buffer SRAMs sit in the spine's south half.
      - MY
      - Channel at the east edge
 
+The even (lower) bank of each column stands flush with the south edge of the
+core and is mirrored about the X axis (MX where the column is R0, R180 where
+it is MY). The odd (upper) bank stands flush with the north edge as listed.
+A 256x128 bank has its read-data pins in the 37 µm of its pin edge nearest
+its origin, so every bank's read pins lie next to a band of rows about 35 µm
+tall that crosses the core at mid-height (y 86 to 121 µm), where the lanes
+and the return crossbar sit. Address and clock pins face the die's north and
+south edges. A band along the north edge (the first layout) put up to 170 µm
+between a bank's read pins and the lanes, and 40% of the router's first-round
+markers in that band. Run record Floorplan band gives the comparison.
+
 The innermost column of each wing faces the spine, so its two banks reach the
 lanes without crossing a macro. A pin channel holds its banks' address
 registers, the write-data taps and the channel output registers. The eight
@@ -803,8 +814,8 @@ spine's south half is about 90 µm. The spine must therefore be at least
 
 The columns need a core at least 168 µm tall. At 1.3:1 and 52% that holds
 while the base has at least 0.52 × (1.3 × 168² − 25,584) = 5,800 µm² of
-standard cells. At the estimate the core is 180 µm tall, and the remaining
-12 µm above the columns form a horizontal channel along the north edge.
+standard cells. The frozen core is 203.3 µm tall, and the 35 µm beyond the
+columns form the band between the lower and upper banks.
 
 .. list-table::
    :header-rows: 1
@@ -841,8 +852,9 @@ RLE expander therefore has a budget of 7.5% of the base's standard-cell area,
 which places the final at 52% × 1.075 = 55.9%. Its RTL is synthesized before
 RTL freeze to confirm the budget. At the estimate the budget was about
 640 µm² of cells, and at the base's synthesized area it is 778 µm². The base
-floorplan leaves this room beside the filter in the spine's south half from
-the start, so that the final moves neither the filter nor the code buffer.
+floorplan holds no area for it. The final is placed afresh from its own
+netlist in the same outline, macro placement and pins, so the base does not
+give up area where its lanes belong.
 
 Packing across code beats needs storage for the codes that spill into the
 next decoded beat, which the budget must cover. The expander (``rle_decoder``)

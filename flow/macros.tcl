@@ -4,7 +4,6 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
-set halo $::env(MACRO_ROWS_HALO_X)
 
 # Pin channels. Each bank keeps its address register (10 bits), write-data register (128) and
 # return register (128) beside its pins: 266 SDFHx1 of 0.365 um2 with gates and muxes make about
@@ -49,7 +48,7 @@ proc place_macro {inst x y orient} {
 
 # Columns from the west edge: banks 0-1 face the edge, 2-3 and 4-5 share a channel (MY, R0),
 # and 6-7 face the spine. The backs of 0-1 and 2-3, and of 4-5 and 6-7, abut. The east wing
-# mirrors it with banks 8-9 facing the spine. Even banks stand south, flush with the core edge.
+# mirrors it with banks 8-9 facing the spine.
 set west [list \
   0 $edge_channel R0 \
   1 [expr {$edge_channel + $bank_width}] MY \
@@ -61,14 +60,47 @@ set east [list \
   5 [expr {$east_edge - 2 * $bank_width - $shared_channel}] MY \
   6 [expr {$east_edge - $bank_width}] R0 \
   7 $east_edge MY]
-foreach {column x orient} [concat $west $east] {
-  place_macro [dict get $banks [expr {2 * $column}]] [expr {$core_x + $x}] $core_y $orient
-  place_macro [dict get $banks [expr {2 * $column + 1}]] [expr {$core_x + $x}] \
-    [expr {$core_y + $bank_height}] $orient
+
+# A bank's read data leaves in the 37 um of its pin edge nearest its origin, and its address and
+# clock at the far end. Even banks stand south, mirrored about X, and odd banks north as drawn,
+# so that every bank's read pins face a band across the core at mid-height, where the lanes and
+# the return crossbar are placed. Each bank then moves to the nearest position inside the core
+# that keeps its pins on the M4 tracks: a mirrored bank stands half a pitch above the core edge.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set pin [lindex [[[[dict get $banks 0] getMaster] findMTerm {rd_out[0]}] getMPins] 0]
+set pin_box [lindex [$pin getGeometry] 0]
+set pin_offset [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+proc nearest_track {tracks y direction} {
+  set y [ord::microns_to_dbu $y]
+  set found ""
+  foreach track $tracks {
+    if {$direction eq "up" && $track >= $y} {
+      return [ord::dbu_to_microns $track]
+    }
+    if {$direction eq "down" && $track <= $y} {
+      set found [ord::dbu_to_microns $track]
+    }
+  }
+  return $found
 }
 
+set mirrored_pin [nearest_track $tracks [expr {$core_y + $bank_height - $pin_offset}] up]
+set south_y [expr {$mirrored_pin - $bank_height + $pin_offset}]
+set north_pin [nearest_track $tracks [expr {$core_y + $core_height - $bank_height + $pin_offset}] down]
+set north_y [expr {$north_pin - $pin_offset}]
+set mirror {R0 MX MY R180}
+foreach {column x orient} [concat $west $east] {
+  place_macro [dict get $banks [expr {2 * $column}]] [expr {$core_x + $x}] $south_y \
+    [dict get $mirror $orient]
+  place_macro [dict get $banks [expr {2 * $column + 1}]] [expr {$core_x + $x}] $north_y $orient
+}
+puts [format "macros: band between the bank rows from y %.2f to %.2f" \
+  [expr {$south_y + $bank_height}] $north_y]
+
 # Spine between the wings. The code buffers stand in its south half, pins east towards the
-# filter, behind a channel for bank 6's pins. Bank 8's pins share the filter's side.
+# filter, behind a channel for bank 6's pins, and reach into the band by the 9.6 um that two of
+# them stand taller than a bank. Bank 8's pins share the filter's side.
 set spine_west [expr {$edge_channel + 4 * $bank_width + $shared_channel}]
 set spine_east [expr {$east_edge - 3 * $bank_width - $shared_channel}]
 set spine_width [expr {$spine_east - $spine_west}]
@@ -82,23 +114,3 @@ if {$spine_width < $spine_needed} {
 set buffer_x [expr {$core_x + $spine_west + $shared_channel}]
 place_macro [dict get $buffers 0] $buffer_x $core_y MY
 place_macro [dict get $buffers 1] $buffer_x [expr {$core_y + $buffer_height}] MY
-
-# Room for the run-length decoder beside the filter, north of the code buffers. The final adds
-# 7.5% of the base cell area there. Placing it at 60% over a region that the base may fill to 20%
-# needs 0.075 / 0.4 of the cell area.
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
-      * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-set room_height [expr {0.075 / 0.4 * $cell_area / $spine_width}]
-set room_y [expr {$core_y + 2 * $buffer_height + $halo}]
-set room [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$core_x + $spine_west + $halo}]] [ord::microns_to_dbu $room_y] \
-  [ord::microns_to_dbu [expr {$core_x + $spine_east - $halo}]] \
-  [ord::microns_to_dbu [expr {$room_y + $room_height}]]]
-$room setMaxDensity 20
-puts [format "macros: decoder room %.1f x %.1f um at y %.1f" $spine_width $room_height $room_y]

@@ -58,9 +58,9 @@ if {$::env(OUTLINE_CORE_SIZE) ne ""} {
   lassign $::env(OUTLINE_CORE_SIZE) width height
 }
 
-# the north channel needs rows of its own above the columns
+# the band between the lower and upper banks needs rows of its own
 if {$height < $column_height + $halo_y + 14.0} {
-  utl::error FLW 901 "Core height $height um leaves no north channel above the $column_height um bank columns."
+  utl::error FLW 901 "Core height $height um leaves no band between the banks of the $column_height um columns."
 }
 
 # Margins in the same ratio keep the die at 1.3:1 too. 2.16 um is a multiple of both the row

@@ -20,7 +20,8 @@ foreach scene {slow fast} {
 report_checks -scenes slow -path_delay max -group_path_count 2 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 >> $reports/5_grt_timing.rpt
 
-# M6 demand over each bank column: nets whose M6 guides cross the column's middle
+# M6 demand over each bank column: nets whose M6 guides cross the column's middle over one of
+# its banks
 set m6 [[ord::get_db_tech] findLayer M6]
 set pitch [ord::dbu_to_microns [$m6 getPitch]]
 set columns {}
@@ -30,6 +31,15 @@ foreach inst [$block getInsts] {
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     dict lappend columns $middle [$box yMin] [$box yMax]
   }
+}
+proc over_bank {box spans} {
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {low high} $spans {
+    if {$middle >= $low && $middle <= $high} {
+      return 1
+    }
+  }
+  return 0
 }
 set crossings {}
 foreach net [$block getNets] {
@@ -43,8 +53,7 @@ foreach net [$block getNets] {
     set box [$guide getBox]
     dict for {middle spans} $columns {
       if {[$box xMin] < $middle && [$box xMax] > $middle \
-        && [$box yMin] >= [tcl::mathfunc::min {*}$spans] \
-        && [$box yMax] <= [tcl::mathfunc::max {*}$spans]} {
+        && [over_bank $box $spans]} {
         dict set crossings $middle [$net getName] 1
       }
     }
@@ -57,7 +66,10 @@ set usage [open $reports/5_grt_m6.rpt w]
 puts $usage "column_x_um  crossings  tracks  share_pct"
 foreach middle [lsort -integer [dict keys $columns]] {
   set spans [dict get $columns $middle]
-  set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$spans] - [tcl::mathfunc::min {*}$spans]}]]
+  set height 0.0
+  foreach {low high} $spans {
+    set height [expr {$height + [ord::dbu_to_microns [expr {$high - $low}]]}]
+  }
   set tracks [expr {int($height / $pitch)}]
   set count [expr {[dict exists $crossings $middle] ? [dict size [dict get $crossings $middle]] : 0}]
   puts $usage [format "%11.2f  %9d  %6d  %9.1f" [ord::dbu_to_microns $middle] $count $tracks \

@@ -107,11 +107,11 @@ dict for {bank inst} $banks {
 dict for {bank inst} $banks {
   set orient [$inst getOrient]
   set box [$inst getBBox]
-  set facing [expr {$orient eq "MY" ? "east" : "west"}]
+  set facing [expr {$orient in {MY R180} ? "east" : "west"}]
   set inner [expr {$bank < 8 ? [$box xMax] == $west_edge : [$box xMin] == $east_edge}]
   if {$inner} {
     set expected [expr {$bank < 8 ? "east" : "west"}]
-    check {$orient in {R0 MY} && $facing eq $expected && $bank in {6 7 8 9}} \
+    check {$orient in {R0 MY MX R180} && $facing eq $expected && $bank in {6 7 8 9}} \
       "bank $bank ($orient) in an innermost column faces the spine"
   } else {
     # its pin side must face the die edge or a column whose pins face back
@@ -129,8 +129,8 @@ dict for {bank inst} $banks {
         }
       }
     }
-    set faces_back [expr {$partner ne "" && [$partner getOrient] ne $orient}]
-    check {$orient in {R0 MY} && ($partner eq "" || $faces_back)} \
+    set faces_back [expr {$partner ne "" && ([$partner getOrient] in {MY R180}) != ($orient in {MY R180})}]
+    check {$orient in {R0 MY MX R180} && ($partner eq "" || $faces_back)} \
       "bank $bank ($orient) faces [expr {$partner eq "" ? "the die edge" : "[$partner getName]"}]"
   }
 }
