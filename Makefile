@@ -1,20 +1,38 @@
 FLOW_HOME ?= /opt/orfs/flow
-WORK_HOME ?= build/base
+REVISION ?= base
+WORK_HOME ?= build/$(REVISION)
 NUM_CORES ?= 8
 
 CONFIG := flow/config.mk
 SDC_FILE ?= constraints/spu_func.sdc
 CONSTRAINTS := $(wildcard $(dir $(SDC_FILE))*.sdc)
-RTL ?= rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL := rtl/spu_pkg.sv $(filter-out rtl/spu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The final is built from a copy of the base RTL with eco/final applied, and is placed afresh in
+# the frozen outline with every pin where the base's routed database has it.
+ifeq ($(REVISION),final)
+SOURCE := $(WORK_HOME)/src
+RTL ?= $(addprefix $(SOURCE)/,$(BASE_RTL)) $(SOURCE)/rtl/rle_decoder.sv
+SOURCE_READY := final-source
+BASE_HOME := build/base
+FROZEN_PINS := $(WORK_HOME)/frozen_pins.txt
+PINS_READY := frozen-pins
+PIN_SCRIPTS := flow/frozen_pins.tcl $(FROZEN_PINS)
+PIN_SETTINGS := POST_PDN_TCL=flow/frozen_pins.tcl FROZEN_PINS=$(abspath $(FROZEN_PINS))
+else
+SOURCE := .
+RTL ?= $(BASE_RTL)
+PIN_SCRIPTS := flow/pins.tcl
+endif
 
 # the platform assigns DONT_USE_CELLS outright, so the list goes on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
-	VERILOG_FILES="$(RTL)" SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(RTL)" SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PIN_SETTINGS)
 
-RESULTS := $(WORK_HOME)/results/asap7/spu/base
+RESULTS := $(WORK_HOME)/results/asap7/spu/$(REVISION)
 STAMPS := $(WORK_HOME)/stamps
 
 # settings read by synthesis; the floorplan stamp covers every other line of the config
@@ -43,13 +61,25 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final check-floorplan utilization slvt-share scan-flush four-state clock-skew views signoff clean
+.PHONY: synth floorplan place cts grt route final gds final-source frozen-pins check-floorplan utilization slvt-share \
+	scan-flush four-state clock-skew views signoff signoff-revision clean
 
-synth:
+final-source:
+	sh eco/final/apply.sh $(SOURCE)
+
+# The pin file is the final's link to the base: the final's floorplan stamp hashes it, so a base
+# rebuild that moves a pin reruns the final from the floorplan, and one that moves none leaves it.
+frozen-pins:
+	$(MAKE) --no-print-directory REVISION=base WORK_HOME=$(BASE_HOME) final
+	@mkdir -p $(WORK_HOME)
+	$(ORFS) run PIN_SOURCE_DB=$(abspath $(BASE_HOME))/results/asap7/spu/base/6_final.odb \
+		RUN_SCRIPT=flow/write_pins.tcl RUN_LOG_NAME_STEM=2_frozen_pins
+
+synth: $(SOURCE_READY)
 	$(call stage,synth,,$(RTL) $(SDC_FILE) $(CONSTRAINTS),echo "$(DONT_USE_CELLS)"; $(call config_lines,$(SYNTH_SETTINGS)),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
-floorplan: synth
-	$(call stage,floorplan,synth,flow/outline.tcl flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl,$(call config_lines,$(SYNTH_SETTINGS) $(LATER_SETTINGS),-v),2_floorplan.odb,do-floorplan)
+floorplan: synth $(PINS_READY)
+	$(call stage,floorplan,synth,flow/outline.tcl flow/scan_insert.tcl $(PIN_SCRIPTS) flow/macros.tcl flow/pdn.tcl,$(call config_lines,$(SYNTH_SETTINGS) $(LATER_SETTINGS),-v),2_floorplan.odb,do-floorplan)
 
 place: floorplan
 	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
@@ -86,13 +116,25 @@ views: final
 	$(ORFS) run CORNERS=slow VIEWS_DIR=$(abspath $(WORK_HOME))/views RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=views_slow
 	$(ORFS) run CORNERS=fast VIEWS_DIR=$(abspath $(WORK_HOME))/views RUN_SCRIPT=scripts/views.tcl RUN_LOG_NAME_STEM=views_fast
 
-# Everything from a clean checkout to GDS, then the sign-off command and the project's own scripts.
-# Each script runs even when one before it fails; the target fails if any did.
-SIGNOFF_OUT ?= build/signoff/spu-base
-SIGNOFF_CORES ?= $(NUM_CORES)
-signoff: final
+# both revisions to GDS, the base first because the final takes its pins
+gds:
+	$(MAKE) --no-print-directory REVISION=base final
+	$(MAKE) --no-print-directory REVISION=final final
+
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own scripts,
+# for the base and then the final. Each script runs even when one before it fails; the target fails
+# if any did.
+signoff:
 	@status=0; \
-	signoff run signoff/spu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=final signoff-revision || status=1; \
+	exit $$status
+
+SIGNOFF_OUT ?= build/signoff/spu-$(REVISION)
+SIGNOFF_CORES ?= $(NUM_CORES)
+signoff-revision: final
+	@status=0; \
+	signoff run signoff/spu.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory utilization slvt-share CHECK_DB=$(abspath $(RESULTS))/6_final.odb || status=1; \
 	slow=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/SS.spef' | head -n 1); \
 	fast=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/FF.spef' | head -n 1); \
@@ -102,8 +144,8 @@ signoff: final
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status
 
-four-state:
-	sh scripts/four_state.sh rtl $(WORK_HOME)/four_state
+four-state: $(SOURCE_READY)
+	sh scripts/four_state.sh $(SOURCE)/rtl $(WORK_HOME)/four_state
 
 clean:
 	rm -rf $(WORK_HOME)

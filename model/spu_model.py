@@ -17,6 +17,8 @@ STATUS_BAD = 1
 STATUS_NO_PAGE = 2
 
 FORMAT_PLAIN = 0
+FORMAT_RLE = 1
+RLE_PAIRS = 8
 
 REG_STATUS = 0x000
 REG_COMMIT = 0x004
@@ -300,17 +302,50 @@ class CodeFilter:
         return out
 
 
-class Spu:
+class RunLengthDecoder:
+    """Expands run-length pages into decoded beats of sixteen codes, as the final revision does."""
+
     def __init__(self):
+        self.open = []
+
+    def reset(self):
+        self.open = []
+
+    def take(self, count, last):
+        codes = self.open[:count] + [0] * (CODE_LANES - count)
+        self.open = self.open[count:]
+        return codes, count - 1, last
+
+    # a code-and-run pair uses lanes 2j (code) and 2j + 1 (run less one)
+    def beat(self, codes, user, last):
+        count = user & 0xF
+        if (user >> 4) & 0x3 != FORMAT_RLE or count >= RLE_PAIRS:
+            decoded = [self.take(len(self.open), False)] if self.open else []
+            return decoded + [(codes, user, last)]
+        for pair in range(count + 1):
+            self.open += [codes[2 * pair]] * (codes[2 * pair + 1] + 1)
+        decoded = []
+        while len(self.open) > CODE_LANES or (len(self.open) == CODE_LANES and not last):
+            decoded.append(self.take(CODE_LANES, False))
+        if last:
+            decoded.append(self.take(len(self.open), True))
+        return decoded
+
+
+class Spu:
+    def __init__(self, revision="base"):
         self.dictionary = Dictionary()
         self.registers = RegisterFile()
         self.filter = CodeFilter(self.registers)
+        self.decoder = RunLengthDecoder() if revision == "final" else None
 
     def reset(self):
         self.dictionary = Dictionary()
         self.registers.reset()
         self.registers.page_valid = False
         self.filter.reset()
+        if self.decoder:
+            self.decoder.reset()
 
     def load_page(self, beats):
         valid = self.dictionary.load(beats)
@@ -325,3 +360,8 @@ class Spu:
 
     def code_beat(self, codes, user=0x0F, last=False):
         return self.filter.beat(codes, user, last)
+
+    def code_beats(self, codes, user=0x0F, last=False):
+        if not self.decoder:
+            return [self.code_beat(codes, user, last)]
+        return [self.filter.beat(*decoded) for decoded in self.decoder.beat(codes, user, last)]

@@ -412,5 +412,48 @@ class Registers(unittest.TestCase):
         self.assertEqual(spu.code_beat([15] * 16, 0x00, True), (1, 0, True))
 
 
+def rle_codes(pairs):
+    codes = [0xFFFF] * 16
+    for index, (code, length) in enumerate(pairs):
+        codes[2 * index] = code
+        codes[2 * index + 1] = length - 1
+    return codes
+
+
+class RunLength(unittest.TestCase):
+    def setUp(self):
+        self.spu = Spu("final")
+        self.spu.registers.write(0x040, 0x00A1)
+        self.spu.registers.write(0x044, 0x00A2)
+        self.spu.registers.write(REG_COMMIT, 1)
+
+    def beats(self, pairs, last):
+        return self.spu.code_beats(rle_codes(pairs), 0x10 | (len(pairs) - 1), last)
+
+    def test_two_runs_across_beats(self):
+        self.assertEqual(self.beats([(0x00A1, 20)], False), [(0xFFFF, 15, False)])
+        self.assertEqual(self.beats([(0x00B2, 12)], True), [(0x000F, 15, True)])
+
+    def test_runs_of_one_and_sixteen(self):
+        self.assertEqual(self.beats([(0x00A1, 1)] * 8, False), [])
+        self.assertEqual(self.beats([(0x00B2, 1)] * 8, True), [(0x00FF, 15, True)])
+        out = self.beats([(0x00A1 + pair, 16) for pair in range(8)], True)
+        self.assertEqual(len(out), 8)
+        self.assertEqual(out[0], (0xFFFF, 15, False))
+        self.assertEqual(out[-1], (0, 15, True))
+
+    def test_partial_last_beat(self):
+        self.assertEqual(self.beats([(0x00A1, 2), (0x0003, 1)], True), [(0x0003, 2, True)])
+
+    def test_other_formats_close_the_open_beat(self):
+        self.assertEqual(self.beats([(0x00A1, 5)], False), [])
+        self.assertEqual(self.spu.code_beats([0x00A1] * 16, 0x03, False), [(0x001F, 4, False), (0x000F, 3, False)])
+        self.assertEqual(self.spu.code_beats([0] * 16, 0x19, True), [(0, 0x19, True)])
+
+    def test_base_flags_run_length_beats(self):
+        base = Spu()
+        self.assertEqual(base.code_beats(rle_codes([(0x00A1, 20)]), 0x10, True), [(0, 0x10, True)])
+
+
 if __name__ == "__main__":
     unittest.main()

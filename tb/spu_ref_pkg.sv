@@ -98,4 +98,38 @@ package spu_ref_pkg;
     return {last, 1'b0, user[3:0], data};
   endfunction
 
+  // run-length expansion in the final revision, with the codes of the open decoded beat
+  logic [15:0] rle_open [$];
+
+  function automatic void rle_clear();
+    rle_open.delete();
+  endfunction
+
+  // {last, user, codes} of a decoded beat that takes the first count open codes
+  function automatic logic [262:0] rle_take(int count, logic last);
+    logic [255:0] codes = '0;
+
+    for (int lane = 0; lane < count; lane++) codes[16 * lane +: 16] = rle_open.pop_front();
+    return {last, 2'd0, 4'(count - 1), codes};
+  endfunction
+
+  // code beat {last, user, codes} in, decoded beats out in order
+  function automatic void rle_expand(logic [262:0] beat, ref logic [262:0] decoded [$]);
+    logic       last = beat[262];
+    logic [5:0] user = beat[261:256];
+    int         copies;
+
+    if (user[5:4] != 2'd1 || user[3]) begin
+      if (rle_open.size() > 0) decoded.push_back(rle_take(rle_open.size(), 1'b0));
+      decoded.push_back(beat);
+      return;
+    end
+    for (int pair = 0; pair <= int'(user[2:0]); pair++) begin
+      copies = int'(beat[32 * pair + 16 +: 16]) + 1;
+      for (int copy = 0; copy < copies; copy++) rle_open.push_back(beat[32 * pair +: 16]);
+    end
+    while (rle_open.size() > 16 || (rle_open.size() == 16 && !last)) decoded.push_back(rle_take(16, 1'b0));
+    if (last) decoded.push_back(rle_take(rle_open.size(), 1'b1));
+  endfunction
+
 endpackage

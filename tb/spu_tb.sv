@@ -81,6 +81,7 @@ module spu_tb;
 
   // run state
   string       test_name;
+  bit          revision_final;
   int unsigned seed;
   real         period_ns;
   real         hclk_period_ns;
@@ -550,6 +551,7 @@ module spu_tb;
     end
     beat.user = chance(code_short_count_pct) ? 6'($urandom_range(14)) : 6'd15;
     if (chance(code_other_format_pct)) beat.user[5:4] = 2'($urandom_range(3, 1));
+    if (revision_final) beat = short_runs(beat);
     beat.last = 0;
     return beat;
   endfunction
@@ -672,7 +674,7 @@ module spu_tb;
 
       // code stream
       if (code_fire) begin
-        bitmap_expected.push_back({code_tlast, code_tuser, code_tdata});
+        expect_code_beat({code_tlast, code_tuser, code_tdata});
         void'(code_queue.pop_front());
         code_accepts++;
       end
@@ -2236,6 +2238,7 @@ module spu_tb;
   task automatic configure();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    revision_final = $test$plusargs("revision=final");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     void'($urandom(seed));
     hclk_period_ns = 2.008 * period_ns;
@@ -2317,6 +2320,207 @@ module spu_tb;
     flush_core();
   endtask
 
+  // run-length pages
+
+  // the base answers every such beat as unsupported, the final decodes it
+  function automatic void expect_code_beat(code_beat_t beat);
+    logic [262:0] decoded [$];
+
+    if (!revision_final) begin
+      bitmap_expected.push_back(beat);
+      return;
+    end
+    rle_expand(beat, decoded);
+    foreach (decoded[index]) bitmap_expected.push_back(decoded[index]);
+  endfunction
+
+  always @(negedge rst_n) rle_clear();
+
+  // a process forked from a task takes copies of the task's variables, so the feeder's flags live here
+  bit rle_feeding;
+  bit rle_fed;
+
+  // random run fields would expand a beat to a million codes, so they are cut to 1 to 32 copies
+  function automatic code_beat_t short_runs(code_beat_t beat);
+    /*verilator unroll_disable*/
+    for (int pair = 0; pair < 8; pair++) beat.codes[32 * pair + 21 +: 11] = '0;
+    return beat;
+  endfunction
+
+  function automatic code_beat_t rle_beat(int pairs, int shortest, int longest, bit last);
+    code_beat_t beat;
+
+    /*verilator unroll_disable*/
+    for (int pair = 0; pair < 8; pair++) begin
+      beat.codes[32 * pair +: 16] = chance(85) ? 16'($urandom_range(4200)) : 16'($urandom);
+      beat.codes[32 * pair + 16 +: 16] = pair < pairs ? 16'($urandom_range(longest, shortest) - 1) : 16'($urandom);
+    end
+    beat.user = {2'd1, 4'(pairs - 1)};
+    beat.last = last;
+    return beat;
+  endfunction
+
+  function automatic code_beat_t rle_single(logic [15:0] code, int length, bit last);
+    code_beat_t beat = rle_beat(1, length, length, last);
+
+    beat.codes[15:0] = code;
+    return beat;
+  endfunction
+
+  function automatic code_beat_t other_beat(logic [1:0] format, logic [3:0] count, bit last);
+    code_beat_t beat = random_code_beat();
+
+    beat.user = {format, count};
+    beat.last = last;
+    return beat;
+  endfunction
+
+  // checks the number of bitmap beats that the queued pages give
+  task automatic expect_bitmaps(int count, string what);
+    longint first = bitmaps_checked;
+
+    drain();
+    if (bitmaps_checked - first != count) begin
+      fail($sformatf("%s: %0d bitmap beats, expected %0d", what, bitmaps_checked - first, count));
+    end
+  endtask
+
+  task automatic queue_rle_pages(int pages, int longest);
+    int beats;
+
+    /*verilator unroll_disable*/
+    for (int page_index = 0; page_index < pages; page_index++) begin
+      beats = $urandom_range(6, 1);
+      for (int index = 0; index < beats; index++) begin
+        if (chance(8)) code_queue.push_back(other_beat(chance(50) ? 2'd0 : 2'($urandom_range(3, 2)), 4'($urandom),
+                                                       index == beats - 1));
+        else code_queue.push_back(rle_beat($urandom_range(8, 1), 1, chance(70) ? 4 : longest, index == beats - 1));
+      end
+    end
+  endtask
+
+  task automatic test_rle();
+    if (!revision_final) fail("test rle runs on the final revision (+revision=final)");
+    random_ranges();
+    code_gap_pct = 0;
+    code_other_format_pct = 0;
+
+    // code A for 20 rows, then code B for 12 rows and code_tlast
+    code_queue.push_back(rle_single(16'h00A1, 20, 0));
+    code_queue.push_back(rle_single(16'h00B2, 12, 1));
+    expect_bitmaps(2, "runs of 20 and 12");
+
+    // runs of one, then runs of sixteen
+    code_queue.push_back(rle_beat(8, 1, 1, 0));
+    code_queue.push_back(rle_beat(8, 1, 1, 0));
+    code_queue.push_back(rle_beat(8, 1, 1, 1));
+    expect_bitmaps(2, "24 runs of one");
+    code_queue.push_back(rle_beat(8, 16, 16, 1));
+    expect_bitmaps(8, "8 runs of sixteen");
+
+    // uneven runs packed across code beats
+    code_queue.push_back(rle_beat(3, 1, 7, 0));
+    code_queue.push_back(rle_beat(5, 3, 11, 0));
+    code_queue.push_back(rle_beat(2, 1, 30, 0));
+    code_queue.push_back(rle_beat(7, 1, 5, 1));
+    drain();
+
+    // code_tlast on a partly filled beat, alone and behind a full one
+    code_queue.push_back(rle_beat(3, 1, 2, 1));
+    expect_bitmaps(1, "a page of at most six codes");
+    code_queue.push_back(rle_single(16'h0C01, 16, 0));
+    code_queue.push_back(rle_beat(2, 1, 3, 1));
+    expect_bitmaps(2, "sixteen codes, then at most six with code_tlast");
+
+    // format changes between pages and inside one
+    queue_code_page(3, 1);
+    code_queue.push_back(rle_beat(4, 1, 4, 1));
+    code_queue.push_back(other_beat(2'd2, 4'd5, 1));
+    code_queue.push_back(other_beat(2'd1, 4'd9, 1));
+    code_queue.push_back(rle_beat(2, 1, 5, 0));
+    code_queue.push_back(other_beat(2'd0, 4'd15, 0));
+    code_queue.push_back(rle_beat(2, 1, 5, 0));
+    code_queue.push_back(other_beat(2'd3, 4'd0, 0));
+    code_queue.push_back(rle_beat(1, 1, 1, 1));
+    expect_bitmaps(3 + 1 + 1 + 1 + 2 + 2 + 1, "format changes");
+
+    // random pages under back pressure, with a commit between pages
+    bmp_mode = READY_RANDOM;
+    bmp_pct = 60;
+    code_gap_pct = 20;
+    queue_rle_pages(30, 40);
+    random_ranges();
+    queue_rle_pages(30, 300);
+    bmp_mode = READY_BURSTS;
+    queue_rle_pages(20, 100);
+    drain();
+  endtask
+
+  task automatic test_rle_reset();
+    if (!revision_final) fail("test rle_reset runs on the final revision (+revision=final)");
+    random_ranges();
+    bmp_mode = READY_RANDOM;
+    bmp_pct = 70;
+
+    // core reset in the middle of a page, with its later beats held valid
+    code_queue.push_back(rle_beat(8, 20, 60, 0));
+    queue_rle_pages(1, 30);
+    repeat (20) code_queue.push_back(rle_beat(8, 20, 60, 0));
+    code_queue.push_back(rle_beat(5, 1, 9, 1));
+    wait_cycles(150);
+    assert_core_reset();
+    wait_cycles(6);
+    release_core_reset_with_access(2);
+    wait_out_of_reset();
+    drain();
+    random_ranges();
+
+    // register bus reset in the middle of a page, which the code stream does not see
+    repeat (30) code_queue.push_back(rle_beat(8, 5, 40, 0));
+    code_queue.push_back(rle_beat(3, 1, 9, 1));
+    wait_cycles(200);
+    assert_bus_reset();
+    wait_cycles(12);
+    release_bus_reset();
+    wait_out_of_reset();
+    queue_rle_pages(10, 40);
+    drain();
+    reg_check_all();
+  endtask
+
+  // sustained run-length stream at full rate, 16 to 64 codes a beat in runs of two or more
+  task automatic test_rle_workload();
+    longint taken;
+
+    if (!revision_final) fail("test rle_workload runs on the final revision (+revision=final)");
+    random_ranges();
+    code_gap_pct = 0;
+    bmp_mode = READY_HIGH;
+    rle_feeding = 1;
+    rle_fed = 0;
+    fork
+      begin
+        int count = 0;
+
+        while (rle_feeding || count % 20 != 0) begin
+          while (code_queue.size() < 6 && (rle_feeding || count % 20 != 0)) begin
+            count++;
+            code_queue.push_back(rle_beat(8, 2, 8, count % 20 == 0));
+          end
+          @(posedge clk);
+        end
+        rle_fed = 1;
+      end
+    join_none
+    measure(400, 4000);
+    taken = window_bitmaps;
+    $display("FIGURE rle_bitmap_beats_per_kcycle %0.1f", real'(taken) * 1000.0 / 4000.0);
+    if (taken != 4000) fail($sformatf("%0d bitmap beats in 4000 cycles of run-length pages", taken));
+    rle_feeding = 0;
+    while (!rle_fed) @(posedge clk);
+    drain();
+  endtask
+
   task automatic run();
     longint leave_ps;
 
@@ -2335,6 +2539,9 @@ module spu_tb;
     else if (test_name == "pageload") test_pageload();
     else if (test_name == "reset") test_reset();
     else if (test_name == "registers") test_registers();
+    else if (test_name == "rle") test_rle();
+    else if (test_name == "rle_reset") test_rle_reset();
+    else if (test_name == "rle_workload") test_rle_workload();
     else fail($sformatf("unknown test %s", test_name));
 
     quiet_traffic();

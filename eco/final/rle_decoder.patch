@@ -1,6 +1,5 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-23 03:21:28.915454578 +0000
-+++ b/doc/interface.rst	2026-12-23 03:21:29.154521059 +0000
+--- a/doc/interface.rst	2026-12-23 11:54:12.875056328 +0000
++++ b/doc/interface.rst	2026-12-23 11:54:12.879918169 +0000
 @@ -121,7 +121,7 @@
       - out
       - 1
@@ -26,15 +25,14 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  With ``bmp_tready`` high the block sends one bitmap beat per cycle. With it
  low the code buffer fills, and ``code_tready`` falls when it is full.
-diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 --- a/rtl/rle_decoder.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rle_decoder.sv	2026-12-23 03:21:28.925409712 +0000
-@@ -0,0 +1,408 @@
++++ b/rtl/rle_decoder.sv	2026-12-23 11:54:12.998326073 +0000
+@@ -0,0 +1,413 @@
 +module rle_decoder
 +  import spu_pkg::*;
 +(
 +  input  logic              clk,
-+  input  logic              rst_n,
++  input  logic              rst_in_n,
 +  input  logic              scan_en,
 +
 +  input  logic              in_valid,
@@ -45,6 +43,11 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  input  logic              out_ready,
 +  output logic [BEAT_W-1:0] out_data
 +);
++
++  // unit reset
++  logic rst_n;
++
++  (* keep *) always_ff @(posedge clk) rst_n <= rst_in_n;
 +
 +  localparam int PAIRS = 8;
 +  localparam int PAIR_W = 32;
@@ -438,10 +441,25 @@ diff -ruN a/rtl/rle_decoder.sv b/rtl/rle_decoder.sv
 +  assign out_data = out_q;
 +
 +endmodule
-diff -ruN a/rtl/spu.sv b/rtl/spu.sv
---- a/rtl/spu.sv	2026-12-23 03:21:28.914797688 +0000
-+++ b/rtl/spu.sv	2026-12-23 03:21:28.925516171 +0000
-@@ -250,13 +250,29 @@
+--- a/rtl/spu.sv	2026-12-23 11:54:12.874303870 +0000
++++ b/rtl/spu.sv	2026-12-23 11:54:12.998491863 +0000
+@@ -74,6 +74,7 @@
+   logic              loader_rst_n;
+   logic              results_rst_n;
+   logic              code_fifo_rst_n;
++  logic              decoder_rst_n;
+   logic              filter_rst_n;
+   logic              regs_rst_n;
+   logic              port_rst_n;
+@@ -93,6 +94,7 @@
+   (* keep *) always_ff @(posedge clk) loader_rst_n <= core_rst_n;
+   (* keep *) always_ff @(posedge clk) results_rst_n <= core_rst_n;
+   (* keep *) always_ff @(posedge clk) code_fifo_rst_n <= core_rst_n;
++  (* keep *) always_ff @(posedge clk) decoder_rst_n <= core_rst_n;
+   (* keep *) always_ff @(posedge clk) filter_rst_n <= core_rst_n;
+   (* keep *) always_ff @(posedge clk) regs_rst_n <= core_rst_n;
+   (* keep *) always_ff @(posedge clk) port_rst_n <= core_rst_n;
+@@ -287,13 +289,29 @@
      .out_data  (fifo_out_data)
    );
  
@@ -451,7 +469,7 @@ diff -ruN a/rtl/spu.sv b/rtl/spu.sv
 +
 +  rle_decoder u_rle_decoder (
 +    .clk       (clk),
-+    .rst_n     (core_rst_n),
++    .rst_in_n  (decoder_rst_n),
 +    .scan_en   (scan_en),
 +    .in_valid  (fifo_out_valid),
 +    .in_ready  (fifo_out_ready),
@@ -463,7 +481,7 @@ diff -ruN a/rtl/spu.sv b/rtl/spu.sv
 +
    code_filter u_filter (
      .clk          (clk),
-     .rst_n        (core_rst_n),
+     .rst_in_n     (filter_rst_n),
      .scan_en      (scan_en),
 -    .in_valid     (fifo_out_valid),
 -    .in_ready     (fifo_out_ready),

@@ -16,7 +16,7 @@ module tb_rle_expander;
 
   rle_decoder dut (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_in_n  (rst_n),
     .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
