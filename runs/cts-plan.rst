@@ -195,10 +195,36 @@ does not:
   hold, so the advance stays between the 65 ps of input hold and about
   130 ps.
 
+Run 4: gates drive their registers directly
+-------------------------------------------
+
+A fourth tree followed the first two points of the plan above, on the
+placement of the RTL with the registered reset copies and the decoder-room
+floorplan (``e72bbec``). ``flow/clock_gates.tcl`` split every copy with more
+than 32 registers again into 20 um tiles (477 more copies) and sized each
+gate for its load (1,076 ICGx2, 536 ICGx4, 179 ICGx5). The tree was built on
+the root net alone (``-no_insertion_delay -clk_nets clk``), so that each gate
+drives its registers without a tree below it::
+
+   [INFO CTS-0010]  Clock net "clk" has 2680 sinks.
+   [INFO CTS-0019]  Total number of sinks after clustering: 316.
+   [INFO RSZ-0032] Inserted 10773 hold buffers.
+
+``scripts/clock_skew.tcl`` at SS (SRAM pins left out, placement parasitics)
+read 358.6 to 546.2 ps over the 23,877 register clock pins (mean 447.3 ps,
+147.2 ps from the 1st to the 99th percentile), against 415.3 to 559.2 ps
+(mean 481.8 ps, 110.8 ps) for the committed tree on the same RTL. The
+insertion fell by 34 ps but the spread grew, and hold repair needed nearly
+three times the buffers (+1.9% area), so run 4 was not adopted either. The
+spread by sink group was not measured on run 4, so why it grew is not known.
+Four attempts have now missed the plan, and the clock target stays open with
+the committed tree's figures.
+
 Not run or not checked
 ----------------------
 
-- No tree met the plan, and no fourth tree with the points above was built.
+- No tree met the plan. Run 4 did not add the ungated registers' own
+  buffer level nor the bounded SRAM tap.
 - The fast corner was not measured on runs 1 to 3, nor TT slew. Slew is the
   SS figure at register clock pins.
 - Nothing was routed or extracted, so every figure is a placement estimate.
