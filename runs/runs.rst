@@ -134,6 +134,60 @@ this folder gives the details.
      -
      -
      - 78,741 cells, 51.94% at the frozen outline
+   * - Registered reset distribution, clock tree (``reset-distribution.rst``)
+     - ``e72bbec``
+     - clock tree, decoder-room floorplan
+     - -17.6 after repair (-255.7 before)
+     -
+     -
+     -
+     -
+     - 79,658 cells synthesized, 3,765 hold buffers
+   * - Floorplan A, no decoder room (``floorplan-band.rst``)
+     - ``6c0ae18``
+     - global route, stopped in hold repair
+     - -215.4 after setup repair (-484.2 before)
+     - -31,337
+     -
+     - 0
+     -
+     - 95,306 cells after the tree, 3,099 hold buffers
+   * - Floorplan B, read band at mid-height (``floorplan-band.rst``)
+     - ``6c0ae18`` with the band
+     - clock tree, then a global route without repair
+     - -322.5 before repair
+     - -111,572
+     - -62.4
+     - 0
+     -
+     - 94,907 cells after the tree, 4,820 hold buffers
+   * - Clock tree plan, runs 1 to 3 (``cts-plan.rst``)
+     - first pass placement, pre-freeze RTL
+     - clock tree
+     - -0.06, +0.10, -6.2
+     -
+     - -72.1, -43.8, -86.7 left
+     -
+     -
+     - 110, 948, 5 hold buffers; none adopted
+   * - Clock tree plan, run 4 (``cts-plan.rst``)
+     - ``e72bbec``
+     - clock tree
+     - -27.9
+     -
+     - met
+     -
+     -
+     - 10,773 hold buffers, spread 147.2 ps; not adopted
+   * - Final revision on the distributed reset (``final-revision.rst``)
+     - ``91670dd``
+     - synthesis of base and final
+     -
+     -
+     -
+     -
+     -
+     - 11,210.3 um2, 1.072 times the base
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
