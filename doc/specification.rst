@@ -482,6 +482,20 @@ Clocks, resets and modes
 handshake and the core reset cross between them. In ``shift`` the tester
 drives both pins at 100 MHz, and they are timed as one synchronous pair.
 
+The core clock is distributed by one tree from the ``clk`` pin in which every
+clock gate is a leaf beside the ungated registers, and each gate (or its copy
+in a 40 µm tile of its registers) drives its own registers directly. The
+ungated registers are held one gate delay behind the tree's leaves, so that
+every flip-flop sees the same number of stages. At SS with OCV the insertion
+delay is at most about 300 ps, the flip-flop clock pins lie within about
+60 ps of each other, and the registers of every interface lie within 50 ps
+of the mean arrival, which is the reference of the port budgets. The SRAM
+clock pins are the one intended exception. They are advanced by 65 to 130 ps
+against their address and data registers, at most so much that the
+read-data registers keep their hold. Clock slew at the register and SRAM
+pins is at most 50 ps at TT, which leaves 10 ps against the 60 ps limit.
+The trees built so far miss this plan (run record Clock tree plan for clk).
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 56

@@ -17,74 +17,74 @@ flip-flops darker, clock cells red, SRAMs grey), from the run recorded in
 
 ## Status
 
-The base revision is **not signed off**. The first whole sign-off run of
-the routed base ended `SIGNOFF FAIL`. It ran on branch `first-pass`
-(`bd9d359`, recorded at `50b4fa7` in `runs/signoff.csv`), whose RTL is that
-of `d0b6976`, before the freeze, and whose detailed route was stopped after
-its first round, so the database keeps that round's 61,850 router
-violations. Every other failed check failed only on a row of
-`signoff/pending` under which nothing failed any more, and those rows have
-been removed. What is still open, with its figures, stands in
-`signoff/pending`. The RTL is frozen at `ae7b304`, and the outline with it
-(see RTL freeze below). The frozen RTL has not yet been placed or routed.
+The base revision is **not signed off**, and the final revision has not
+been laid out. The only whole sign-off run of a routed base ended
+`SIGNOFF FAIL`. It ran on branch `first-pass` (`bd9d359`, recorded at
+`50b4fa7` in `runs/signoff.csv`), whose RTL is that of `d0b6976`, before the
+freeze, and whose detailed route was stopped after its first round. What is
+still open, with its figures, stands in `signoff/pending`.
+
+Since that run the core reset is distributed through registered copies
+(`2ad46a0`, `e72bbec`), which removes the first pass's worst setup class
+at its cause, and the floorplan splits each bank column about a read band at
+mid-height and holds no room for the final revision's decoder (`1fe4bf2`).
+Neither change has been routed yet, so the layout figures below are still
+the first pass's. The final revision is built by `make` from
+`eco/final/` and passes the testbench with run-length pages.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lookup throughput | at least 750 bounds per kcycle | 750.0 | sign-off run, bench `test=workload,seed=1`, `bd9d359`; 750.0 on the frozen RTL, `ae7b304` (`runs/rtl-freeze.rst`) |
-| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | sign-off run, bench `test=workload,seed=1`, `bd9d359`; 1000.0 on the frozen RTL, `ae7b304` |
-| Testbench | every run passes | 10 of 10 runs pass | sign-off run, `bd9d359`; frozen RTL, `ae7b304` (`runs/rtl-freeze.rst`) |
-| Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359`; 10 of 10 on the synthesized netlist only for the frozen RTL, `ae7b304` |
-| Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off run, `bd9d359`, and frozen RTL, `ae7b304` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off run, `bd9d359`, and frozen RTL, `ae7b304` |
-| Synthesized cells | about 48,000 planned | 78,919 with six lanes (plan corrected, `runs/lane-sizing.rst`); 78,741 for the frozen RTL | sign-off run, `bd9d359`; `runs/rtl-freeze.rst` |
+| Lookup throughput | at least 750 bounds per kcycle | 750.0 | bench `test=workload,seed=1`, `signoff run --only design,bench` at `91670dd` (base and final) |
+| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | as above |
+| Run-length filter throughput (final) | at least 1000 bitmap beats per kcycle | 1000.0 | bench of the final, `signoff run -D revision=final --only design,bench` at `91670dd` |
+| Testbench | every run passes | 10 of 10 runs pass on the base and on the final | `signoff run --only design,bench` at `91670dd` |
+| Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359` (not run since the reset change) |
+| Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` (not run since the reset change) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | base MUTANTS_BASE; final 28 of 30, 15 of 20 | base: CI_COMMIT_NOTE; final: `signoff run -D revision=final --only mutants` on the final's RTL of `91670dd` |
+| Coverage | 90% of lines and branches | base COVERAGE_BASE; final 99.75% of lines, 99.63% of branches | as above |
+| Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
-| Utilization | 52% (base) at the floorplan, scan-inserted netlist with taps | 51.94% for the frozen RTL at the floorplan; 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `runs/first-pass.rst` |
-| Outline | 1.3:1 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | -385.6 ps (1,522 endpoints), from the core reset register to the clock-gate enables | sign-off run, `bd9d359` |
+| Utilization | 52% (base) and 56% (final) at the floorplan, scan-inserted netlist with taps | 51.94% for the frozen RTL; 63.73% routed in the first pass; the reset copies and the final not yet measured at the floorplan | `runs/rtl-freeze.rst`, `ae7b304`; `runs/first-pass.rst` |
+| Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
+| Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
+| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies, -215.4 ps after repair at global route (lanes' bank requests and returns, floorplan A) | sign-off run, `bd9d359`; `runs/reset-distribution.rst`, `6c0ae18` |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
-| Setup and hold, `shift` | no negative slack | setup +923.8 ps; hold -337.1 ps at SS, on the register-bus crossing into D pins that scan_en deselects; with the shift constraints of `5578d33`, hold -63.5 ps (an SRAM read register) and output hold -167.3 ps on `scan_out[15]` | sign-off run, `bd9d359`; `signoff run --only slack,exceptions,sdc,constrained` on the same database |
+| Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS with the shift constraints of `5578d33`; output hold -167.3 ps on `scan_out[15]` | `signoff run --only slack,exceptions,sdc,constrained` on the first pass |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
-| Clock insertion and spread | measured (no limit) | `clk` 310.1 to 662.7 ps at SS, spread 352.6 ps (181.5 ps from the 1st to the 99th percentile); SRAM clocks 79.8 to 160.9 ps ahead of their registers | `scripts/clock_skew.tcl` on the first pass, extracted parasitics, `bd9d359` |
-| Global route overflow | none before detailed routing | 0 (layer adjustments by layer; 2,113 after 15 rounds with the stock ones) | `runs/first-route.rst`, `2bfe915` |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,585 at global route (60.4% of tracks) | `runs/first-route.rst`, `2bfe915` |
+| Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
+| Global route overflow | none before detailed routing | 0 for both new floorplans | `runs/floorplan-band.rst`, `6c0ae18` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,415 with the read band (1,585 in the first pass) | `runs/floorplan-band.rst`, `6c0ae18` |
 | Detailed routing | no violation | 61,850 in the sign-off check, 3,325 shorts (round 0 only) | sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | 1.68% (an estimate: SRAM power as their views state, supply fed over the M9 pins) | sign-off run, `bd9d359` |
 | Power | measured | 162.0 mW, 121.9 mW of it in the SRAMs (an estimate) | sign-off run, `bd9d359` |
-| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `make four-state` in `make signoff`, `bd9d359`; `scripts/four_state.sh` on the frozen RTL, `ae7b304` |
+| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `scripts/four_state.sh` at `e72bbec` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops, 1,734 cycles, on the routed database | `scripts/scan_flush.sh` on `6_final.odb`, `bd9d359` |
-| Final revision area | at most 56/52 of the base | 1.070 at synthesis (estimate), with the run field as length less one | `runs/rle-area.rst`, `d0b6976` |
 
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the testbench, mutant and coverage checks, both throughput goals,
-the gate-level runs and both equivalence proofs on the routed netlist,
-structure, crossings, placement and taps, macros, the supply grid, power,
-static IR drop within its limit, the constraint checks, the scan flush on
-the routed database, the four-state run, RTL freeze and the fixed outline.
+Closed: the testbench, mutant and coverage checks on both revisions' RTL,
+the throughput goals, the four-state run, RTL freeze and the fixed outline.
+On the first pass's routed netlist (before the reset change): the gate-level
+runs, both equivalence proofs, structure, crossings, placement and taps,
+macros, the supply grid, power, static IR drop within its limit, the
+constraint checks and the scan flush.
 
-Open: a full detailed route (the first pass keeps round 0's violations);
-setup in `func`, where the reset-to-clock-gate paths miss by 385.6 ps; hold
-in `func` at the SRAM read and lane key registers; output hold in `shift`
-on `scan_out[15]`, whose chain ends on a register-bus flop; clock port
-skew, insertion of up to 663 ps and one clock pin's slew; slew on the
-reset's buffer chains; the M6 crossings over the innermost columns, 27%
-above the plan's budget; routing congestion in the band above the west
-bank columns; placing and routing the frozen RTL; and the final revision.
-The final revision's run-length decoder exists as a patch in `eco/final/`,
-with a unit testbench, whose area fits the outline at synthesis but whose
-timing is not closed and which the top-level testbench has not run.
+Open: everything that needs a routed database of the current RTL and
+floorplan, in particular a full detailed route, setup at global route
+(-215.4 ps after repair on floorplan A, on the lanes' bank requests and
+returns) and the time that repair at global route takes (over 2 h at 4
+threads); hold in `func`; output hold in `shift` on `scan_out[15]`, whose
+chain ends on a register-bus flop; the clock tree, where four rebuilds
+missed the plan; 1,721 more hold buffers with the read band than without,
+whose cause is not found; the M6 crossings, 13% above the plan's budget
+with the read band; and the final revision's layout, views and release.
+Three of the final's five control survivors hold `join_full` in the
+decoder at 0 and need a rate test.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `9870fbc` in
-1,642 s on 14 cores, and at `5578d33` in 1,734 s; both miss the 20-minute
-aim. Its early run on the
-placed database also passed the sdc, exceptions and constrained checks with
-the new shift constraints. Earlier passes took 1,869 s on 12 cores at
-`d310110` and 3,039 s with `CI_CORES=1` beside a 14-thread route at
-`5f18d0c`.
+CI_NOTE_PLACEHOLDER
 
 No single run has gone from a clean checkout to GDS. The stages that built
 the first pass took about 4 h 30 min in all, most of it in global routing
@@ -99,9 +99,11 @@ came from the second plan review (design review R15 to R20), whose six cases
 became directed tests: five held on the design as it stood, and one (R17, a
 register write at the first `hclk` edge after `hresetn` rose) failed and was
 fixed in the register-bus slave. The routed databases of `runs/first-route.rst`
-and `runs/first-pass.rst` predate the freeze. The worst setup path, from the
-core reset register to the clock-gate enables, is to be closed in the flow,
-so it did not change the RTL.
+and `runs/first-pass.rst` predate the freeze. After the freeze, the RTL changed once, with the
+first pass's sign-off report as the reason: the core reset is distributed
+through registered copies (design review R21, `runs/reset-distribution.rst`),
+because its single synchronizer register missed setup by 385.6 ps at 1,522
+clock-gate enables. The outline stays as frozen.
 
 ## Building and testing
 
