@@ -2367,6 +2367,17 @@ module spu_tb;
     return beat;
   endfunction
 
+  // runs of the pairs below split add up to head codes, and those of the others to tail codes
+  function automatic code_beat_t rle_split(int split, int head, int tail, bit last);
+    code_beat_t beat = rle_beat(8, 1, 1, last);
+    int         runs [8] = '{default: 1};
+
+    repeat (head - split) runs[$urandom_range(split - 1)]++;
+    repeat (tail - 8 + split) runs[$urandom_range(7, split)]++;
+    for (int pair = 0; pair < 8; pair++) beat.codes[32 * pair + 16 +: 16] = 16'(runs[pair] - 1);
+    return beat;
+  endfunction
+
   function automatic code_beat_t other_beat(logic [1:0] format, logic [3:0] count, bit last);
     code_beat_t beat = random_code_beat();
 
@@ -2491,6 +2502,7 @@ module spu_tb;
   // sustained run-length stream at full rate, 16 to 64 codes a beat in runs of two or more
   task automatic test_rle_workload();
     longint taken;
+    int     tail;
 
     if (!revision_final) fail("test rle_workload runs on the final revision (+revision=final)");
     random_ranges();
@@ -2519,6 +2531,21 @@ module spu_tb;
     rle_feeding = 0;
     while (!rle_fed) @(posedge clk);
     drain();
+
+    // the pairs below split fill each decoded beat while the later pairs of the beat before still hold
+    // their slots, so every code beat taken completes a decoded beat, which must leave in that cycle
+    for (int split = 1; split < 8; split++) begin
+      tail = $urandom_range(16 - split, 8 - split);
+      code_queue.push_back(rle_split(split, 16, tail, 0));
+      repeat (200) code_queue.push_back(rle_split(split, 16 - tail, tail, 0));
+      code_queue.push_back(rle_split(split, 16 - tail, tail, 1));
+      measure(50, 100);
+      if (window_bitmaps != 100) begin
+        fail($sformatf("%0d bitmap beats in 100 cycles of beats whose first %0d pairs fill a decoded beat",
+                       window_bitmaps, split));
+      end
+      drain();
+    end
   endtask
 
   task automatic run();
