@@ -131,8 +131,21 @@ Three of the five control survivors hold ``join_full`` of the decoder at 0.
 The decoder then keeps a full decoded beat one cycle longer before it
 leaves, which changes no decoded beat. The sustained run-length stream did
 not expose it, because its beats carry 16 to 64 codes and a full beat rarely
-forms as a later beat joins. A rate test of beats that end just past a
-decoded beat would catch it.
+forms as a later beat joins. Each of these mutants removes the term of one
+pair only. A rate test was then added to the run-length workload. For each
+split of the eight pairs, the pairs below the split end exactly at a decoded
+beat boundary and the others run into the next one, and 100 bitmap beats must
+leave in 100 cycles. It catches all three, and the final's mutants then gave
+29 of 30 drawn and 19 of 20 in control logic (``signoff run -D
+revision=final --only design,bench,mutants`` on the tests of ``de2a3c1``'s
+parent with the rate test). The term of the eighth pair can never be the only
+one that fires, so no test reaches it.
+
+The same simulations showed that not every run-length stream passes at one
+bitmap beat per cycle. Beats of eight runs of two, each shifted by one code,
+gave 50 bitmap beats in 100 cycles, because a pair of the next code beat can
+only take the slot of a spent pair. The Interface document, section
+Run-length decoding, states this in the final revision's patch.
 
 Not run
 -------

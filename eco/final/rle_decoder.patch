@@ -1,5 +1,5 @@
---- a/doc/interface.rst	2026-12-23 11:54:12.875056328 +0000
-+++ b/doc/interface.rst	2026-12-23 11:54:12.879918169 +0000
+--- a/doc/interface.rst	2026-12-23 13:26:30.253761738 +0000
++++ b/doc/interface.rst	2026-12-23 13:26:30.409638546 +0000
 @@ -121,7 +121,7 @@
       - out
       - 1
@@ -25,8 +25,23 @@
  
  With ``bmp_tready`` high the block sends one bitmap beat per cycle. With it
  low the code buffer fills, and ``code_tready`` falls when it is full.
+@@ -375,7 +376,13 @@
+ it takes a code beat or sends a decoded beat in every cycle in which it holds
+ codes, apart from one cycle before it closes a partial decoded beat ahead of
+ a plain or unsupported beat. A page of N code beats that gives M bitmap beats
+-therefore passes in at most N + M cycles.
++therefore passes in at most N + M cycles. A decoded beat leaves in the cycle
++in which its sixteenth code is decoded, so a page in which every code beat
++completes one decoded beat passes at one bitmap beat per cycle. A pair of the
++next code beat can only take the place of a spent pair of the current one,
++so pages whose pairs straddle decoded beats out of step can pass at half that
++rate (beats of eight runs of two, each shifted by one code, gave 50 bitmap
++beats in 100 cycles in simulation).
+ 
+ Registers
+ ---------
 --- a/rtl/rle_decoder.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/rle_decoder.sv	2026-12-23 11:54:12.998326073 +0000
++++ b/rtl/rle_decoder.sv	2026-12-23 13:26:30.265399471 +0000
 @@ -0,0 +1,413 @@
 +module rle_decoder
 +  import spu_pkg::*;
@@ -441,8 +456,8 @@
 +  assign out_data = out_q;
 +
 +endmodule
---- a/rtl/spu.sv	2026-12-23 11:54:12.874303870 +0000
-+++ b/rtl/spu.sv	2026-12-23 11:54:12.998491863 +0000
+--- a/rtl/spu.sv	2026-12-23 13:26:30.253306576 +0000
++++ b/rtl/spu.sv	2026-12-23 13:26:30.265690716 +0000
 @@ -74,6 +74,7 @@
    logic              loader_rst_n;
    logic              results_rst_n;
