@@ -137,8 +137,8 @@ split of the eight pairs, the pairs below the split end exactly at a decoded
 beat boundary and the others run into the next one, and 100 bitmap beats must
 leave in 100 cycles. It catches all three, and the final's mutants then gave
 29 of 30 drawn and 19 of 20 in control logic (``signoff run -D
-revision=final --only design,bench,mutants`` on the tests of ``de2a3c1``'s
-parent with the rate test). The term of the eighth pair can never be the only
+revision=final --only design,bench,mutants`` on the testbench of
+``6a26268``). The term of the eighth pair can never be the only
 one that fires, so no test reaches it.
 
 The same simulations showed that not every run-length stream passes at one
