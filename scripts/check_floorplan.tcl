@@ -52,12 +52,14 @@ set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_database
 set floorplan [[$floorplan_db getChip] getBlock]
 set floorplan_core [$floorplan getCoreArea]
-set target $::env(OUTLINE_UTILIZATION)
+# The outline was sized to 52% at RTL freeze and is frozen since, so the fill at it is reported
+# and the core must match the frozen size.
+lassign $::env(OUTLINE_CORE_SIZE) frozen_width frozen_height
 set scan_inserted [utilization $floorplan]
-check {abs($scan_inserted - $target) <= 0.5 && [$floorplan_core dx] == [$core dx] \
-  && [$floorplan_core dy] == [$core dy]} \
-  [format "utilization %.2f%% of the scan-inserted netlist against %s%%, in the same core" \
-    $scan_inserted $target]
+check {[$floorplan_core dx] == [$core dx] && [$floorplan_core dy] == [$core dy] \
+  && abs([um [$core dx]] - $frozen_width) < 0.001 && abs([um [$core dy]] - $frozen_height) < 0.001} \
+  [format "core %.3f x %.3f um is the frozen outline; the scan-inserted netlist fills %.2f%% (%s%% at freeze)" \
+    [um [$core dx]] [um [$core dy]] $scan_inserted $::env(OUTLINE_UTILIZATION)]
 set placed [utilization $block]
 check {$placed <= 56.0} [format "utilization %.2f%% after placement repair" $placed]
 
