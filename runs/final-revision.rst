@@ -147,6 +147,19 @@ gave 50 bitmap beats in 100 cycles, because a pair of the next code beat can
 only take the slot of a spent pair. The Interface document, section
 Run-length decoding, states this in the final revision's patch.
 
+Fill at the floorplan
+---------------------
+
+The final's patched RTL of ``2ae09a1`` was synthesized and floorplanned in a
+scratch build with the flow's own steps (scan flops, macros, taps, grid), the
+base's pin script standing in for the frozen pins, which do not change the
+fill. Its standard cells fill 54.78% of the frozen core less the macros
+(15,423.9 um2), against 52.54% for the base of the same commit (14,795.0 um2),
+a ratio of 1.043, within the final's 56%::
+
+   fill 54.78% cells 15423.9 um2 core 264.330 x 203.310 insts 91593
+   fill 52.54% cells 14795.0 um2 core 264.330 x 203.310 insts 87591
+
 Not run
 -------
 

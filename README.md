@@ -44,7 +44,7 @@ the first pass's. The final revision is built by `make` from
 | Coverage | 90% of lines and branches | base COVERAGE_BASE; final 99.75% of lines, 99.63% of branches | as above |
 | Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
-| Utilization | 52% (base) and 56% (final) at the floorplan, scan-inserted netlist with taps | 51.94% for the frozen RTL; 63.73% routed in the first pass; the reset copies and the final not yet measured at the floorplan | `runs/rtl-freeze.rst`, `ae7b304`; `runs/first-pass.rst` |
+| Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
 | Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies, -215.4 ps after repair at global route (lanes' bank requests and returns, floorplan A) | sign-off run, `bd9d359`; `runs/reset-distribution.rst`, `6c0ae18` |
@@ -81,8 +81,7 @@ chain ends on a register-bus flop; the clock tree, where four rebuilds
 missed the plan; 1,721 more hold buffers with the read band than without,
 whose cause is not found; the M6 crossings, 13% above the plan's budget
 with the read band; and the final revision's layout, views and release.
-Three of the final's five control survivors hold `join_full` in the
-decoder at 0 and need a rate test.
+
 
 CI_NOTE_PLACEHOLDER
 
