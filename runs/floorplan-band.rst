@@ -150,6 +150,42 @@ needs more hold buffers was not found. The write-data and scan paths of the
 banks are the first suspects, because the last endpoint in B's repair log is
 one of them (``g_bank[13].u_bank.wr_data_q[117]``).
 
+Confirmation in the flow
+------------------------
+
+After both changes were committed (``1fe4bf2``), ``make cts`` and ``make grt``
+ran on B in ``build/base`` at six threads, with the flow's own global route
+after pin access, so that B's figures are now like-for-like with A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A (``6c0ae18``)
+     - B (``2ae09a1``)
+   * - Fill of the scan-inserted netlist at the floorplan
+     - not measured
+     - 52.54%
+   * - Setup after repair at the clock tree
+     - +0.15 ps
+     - +0.02 ps
+   * - Hold buffers at the clock tree
+     - 3,099
+     - 5,418
+   * - Global route: overflow, wirelength
+     - 0, 1,816,810 um
+     - 0, 1,637,648 um (10 min 22 s)
+   * - Buffers from repair_design at global route
+     - 1,557 in 851 nets
+     - 292 in 183 nets
+   * - Setup before repair_timing at global route
+     - -484.2 ps, TNS -81.1 ns, 945 endpoints
+     - -252.7 ps, TNS -35.1 ns, 685 endpoints
+
+::
+
+   B     0* |  0 |  0 |  0 | 0 |  0 | +0.0% | -252.696 | -35140.5 | -64227.2 | 685 | g_lane\[3\].u_lane.g_context\[2\].row_q\[2\]$_DFF_P_/D
+
 Decision
 --------
 
