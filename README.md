@@ -40,8 +40,8 @@ the first pass's. The final revision is built by `make` from
 | Testbench | every run passes | 10 of 10 runs pass on the base and on the final | `signoff run --only design,bench` at `91670dd` |
 | Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359` (not run since the reset change) |
 | Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` (not run since the reset change) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | base MUTANTS_BASE; final 28 of 30, 15 of 20 | base: CI_COMMIT_NOTE; final: `signoff run -D revision=final --only mutants` on the final's RTL of `91670dd` |
-| Coverage | 90% of lines and branches | base COVERAGE_BASE; final 99.75% of lines, 99.63% of branches | as above |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 28 of 30, 15 of 20 | base: CI at `2ae09a1`; final: `signoff run -D revision=final --only mutants` on the final's RTL of `91670dd` |
+| Coverage | 90% of lines and branches | base 99.7% of lines, 99.5% of branches; final 99.75% of lines, 99.63% of branches | as above |
 | Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
@@ -83,7 +83,18 @@ whose cause is not found; the M6 crossings, 13% above the plan's budget
 with the read band; and the final revision's layout, views and release.
 
 
-CI_NOTE_PLACEHOLDER
+CI passed all 8 steps from a clean clone with an empty HOME at `2ae09a1` in
+1,445 s with `CI_CORES=9`, beside a 6-thread global route, which still
+misses the 20-minute aim. The flow through placement (1,199 s at 5 threads)
+now runs beside the function checks (521 s at 4), so the flow's share of the
+cores sets the time. The same run at `a50d9d0` failed only the floorplan check, on the
+fill of 52.54% against the 52% that sized the outline; that check now holds
+the frozen outline and reports the fill. The base's surviving mutants are
+two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
+`ready_q` stuck at 1, a crossbar return select's reset value and a bank's
+`read_done_q` stuck at 1. By reading the RTL, none of them changes a port:
+the gates load registers that are written before they are read, and the
+others act only before a valid search or page. No proof decided them.
 
 No single run has gone from a clean checkout to GDS. The stages that built
 the first pass took about 4 h 30 min in all, most of it in global routing
@@ -122,7 +133,12 @@ that database, and the floorplan and scan check.
 
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route` and `make final`. `build/` may be a link to a cache
+`make grt`, `make route` and `make final`. They build the base revision in
+`build/base`; with `REVISION=final` they build the final revision in
+`build/final` from a copy of the RTL with `eco/final/` applied, placed in the
+frozen outline with every pin read from the base's routed database. `make
+gds` builds both, and `make signoff` signs off the base and then the final
+(`signoff run signoff/spu.toml -D revision=final` for the final alone). `build/` may be a link to a cache
 folder. `make views` writes the hand-off views (GDS, abstract LEF, Liberty
 for each corner, netlist, SPEF, SDC) one corner a session, and `make signoff`
 builds everything to GDS, runs the sign-off command with `--record` and then
@@ -146,5 +162,6 @@ covers.
 | `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check, scan flush, four-state run, clock skew, views) |
 | `signoff/` | The sign-off configuration, the specification's limits and the open items |
 | `doc/` | Specification, interface, integration notes and the design review |
+| `designs/` | The final revision's design file for the sign-off command, naming the patched copy that make writes |
 | `eco/final/` | The final revision's run-length decoder as a patch on the base RTL, its apply script and its unit testbench |
 | `runs/` | Run table, run records, the sign-off record `signoff.csv` and the layout pictures |
