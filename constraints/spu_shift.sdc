@@ -53,6 +53,23 @@ set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 2500 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
+# A chain ends wherever the stitching put its last flop, so a scan output driven from the register
+# bus domain takes that clock's budget instead, and its hold is judged against the bus clock's
+# arrival rather than the core's.
+set bus_registers {}
+foreach pin [all_registers -clock hclk -clock_pins] {
+  dict set bus_registers [get_full_name $pin] 1
+}
+foreach port [get_ports scan_out*] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {[dict exists $bus_registers [get_full_name $start]]} {
+      set_output_delay {*}$bus -max 2500 $port
+      set_output_delay {*}$bus -min 0 $port
+      break
+    }
+  }
+}
+
 # register bus
 set inputs [get_ports -filter "direction == input" ahb_*]
 set outputs [get_ports -filter "direction == output" ahb_*]
