@@ -47,9 +47,9 @@ the first pass's. The final revision is built by `make` from
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies, -215.4 ps after repair at global route (lanes' bank requests and returns, floorplan A) | sign-off run, `bd9d359`; `runs/reset-distribution.rst`, `6c0ae18` |
+| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies and the read band, -252.7 ps before repair and -54.6 ps after it at global route (18 endpoints, the arbiter's dispatch clock-gate enable), no OCV | sign-off run, `bd9d359`; `make grt` at `2ae09a1` (`runs/floorplan-band.rst`) |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
-| Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS with the shift constraints of `5578d33`; output hold -167.3 ps on `scan_out[15]` | `signoff run --only slack,exceptions,sdc,constrained` on the first pass |
+| Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
 | Global route overflow | none before detailed routing | 0 for both new floorplans | `runs/floorplan-band.rst`, `6c0ae18` |
@@ -74,10 +74,8 @@ constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route, setup at global route
-(-215.4 ps after repair on floorplan A, on the lanes' bank requests and
-returns) and the time that repair at global route takes (over 2 h at 4
-threads); hold in `func`; output hold in `shift` on `scan_out[15]`, whose
-chain ends on a register-bus flop; the clock tree, where four rebuilds
+(-54.6 ps after repair with the read band, on clock-gate enables); hold in
+`func` and `shift`; the clock tree, where four rebuilds
 missed the plan; 1,721 more hold buffers with the read band than without,
 whose cause is not found; the M6 crossings, 13% above the plan's budget
 with the read band; and the final revision's layout, views and release.
