@@ -181,10 +181,40 @@ after pin access, so that B's figures are now like-for-like with A's:
    * - Setup before repair_timing at global route
      - -484.2 ps, TNS -81.1 ns, 945 endpoints
      - -252.7 ps, TNS -35.1 ns, 685 endpoints
+   * - Setup after repair_timing (the repair's own figure)
+     - -215.4 ps, 823 endpoints
+     - -54.6 ps, 18 endpoints
+   * - Hold buffers at global route
+     - stopped in hold repair after 2 h 6 min
+     - 23, hold met within the 10 ps margin but for a few
+   * - ``flow/route_report.tcl`` after repair (SS, global-route parasitics)
+     - not reached
+     - setup -92.9 ps, TNS -1,727.2 ps; hold -13.7 ps
+   * - Fill after repair (standard cells over the core less the macros)
+     - not reached
+     - 61.72%, 104,017 instances (52.54% at the floorplan)
+   * - Wall time of ``make grt``
+     - over 2 h 6 min at 4 threads, not finished
+     - 50 min 46 s at 6 threads
 
 ::
 
    B     0* |  0 |  0 |  0 | 0 |  0 | +0.0% | -252.696 | -35140.5 | -64227.2 | 685 | g_lane\[3\].u_lane.g_context\[2\].row_q\[2\]$_DFF_P_/D
+
+B's worst setup paths after repair end on clock-gate enables (the arbiter's
+dispatch gate, -92.9 ps, and a fence gate of the loader, -67.4 ps) and on a
+bank's row address register (-76.6 ps)::
+
+   u_arbiter.u_dispatch_gate.u_icg/ENA (ICGx2_ASAP7_75t_L) 1255.68 1348.58  -92.90 (VIOLATED)
+   g_bank[2].u_bank.row_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1357.05 1433.62  -76.56 (VIOLATED)
+   u_loader.g_fence[2].u_fence_gate.u_icg/ENA (ICGx2_ASAP7_75t_L) 1236.36 1303.75  -67.39 (VIOLATED)
+
+A gate's clock pin sits high in the tree, so its enable has about 100 ps
+less than a register's D pin. The fill grew from 52.54% at the floorplan to
+61.72% after repair at global route (17% more cell area), against the aim of
+about 10%, most of it hold buffers at the tree (5,418).
+
+.. image:: route-global-band.png
 
 Decision
 --------

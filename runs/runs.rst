@@ -161,6 +161,15 @@ this folder gives the details.
      - 0
      -
      - 94,907 cells after the tree, 4,820 hold buffers
+   * - Read band in the flow, global route (``floorplan-band.rst``)
+     - ``2ae09a1``
+     - global route with repair, 50 min 46 s at 6 threads
+     - -92.9 (-252.7 before repair)
+     - -1,727
+     - -13.7
+     - 0
+     -
+     - 104,017 instances, 61.72% (52.54% at the floorplan)
    * - Clock tree plan, runs 1 to 3 (``cts-plan.rst``)
      - first pass placement, pre-freeze RTL
      - clock tree

@@ -28,8 +28,10 @@ Since that run the core reset is distributed through registered copies
 (`2ad46a0`, `e72bbec`), which removes the first pass's worst setup class
 at its cause, and the floorplan splits each bank column about a read band at
 mid-height and holds no room for the final revision's decoder (`1fe4bf2`).
-Neither change has been routed yet, so the layout figures below are still
-the first pass's. The final revision is built by `make` from
+Both have been through global route with repair (`make grt` at `2ae09a1`,
+50 min 46 s at 6 threads, against 2 h 17 min for the first pass), but not
+through detailed routing, so the sign-off figures below are still the first
+pass's. The final revision is built by `make` from
 `eco/final/` and passes the testbench with run-length pages.
 
 | Target | Specification | Measured | Run, commit |
@@ -47,7 +49,7 @@ the first pass's. The final revision is built by `make` from
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies and the read band, -252.7 ps before repair and -54.6 ps after it at global route (18 endpoints, the arbiter's dispatch clock-gate enable), no OCV | sign-off run, `bd9d359`; `make grt` at `2ae09a1` (`runs/floorplan-band.rst`) |
+| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies and the read band, -252.7 ps before repair and -92.9 ps after it at global route (TNS -1.7 ns; clock-gate enables and a bank row register), no OCV | sign-off run, `bd9d359`; `make grt` at `2ae09a1` and `flow/route_report.tcl` (`runs/floorplan-band.rst`) |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
@@ -74,7 +76,8 @@ constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route, setup at global route
-(-54.6 ps after repair with the read band, on clock-gate enables); hold in
+(-92.9 ps after repair with the read band, on clock-gate enables, and 17%
+cell growth from the floorplan, against the aim of about 10%); hold in
 `func` and `shift`; the clock tree, where four rebuilds
 missed the plan; 1,721 more hold buffers with the read band than without,
 whose cause is not found; the M6 crossings, 13% above the plan's budget
