@@ -78,17 +78,19 @@ Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route, setup at global route
 (-92.9 ps after repair with the read band, on clock-gate enables, and 17%
 cell growth from the floorplan, against the aim of about 10%); hold in
-`func` and `shift`; the clock tree, where four rebuilds
-missed the plan; 1,721 more hold buffers with the read band than without,
+`func` and `shift`; the clock tree, where four rebuilds missed the plan;
+5,418 hold buffers at the tree with the read band against 3,099 without,
 whose cause is not found; the M6 crossings, 13% above the plan's budget
-with the read band; and the final revision's layout, views and release.
+with the read band; run-length pages whose pairs straddle decoded beats out
+of step, which the final passes at half rate (stated in its interface); and
+the final revision's layout, views and release.
 
-
-CI passed all 8 steps from a clean clone with an empty HOME at `2ae09a1` in
-1,445 s with `CI_CORES=9`, beside a 6-thread global route, which still
-misses the 20-minute aim. The flow through placement (1,199 s at 5 threads)
-now runs beside the function checks (521 s at 4), so the flow's share of the
-cores sets the time. The same run at `a50d9d0` failed only the floorplan check, on the
+CI passed all 8 steps from a clean clone with an empty HOME at `6a71c7f` in
+1,431 s on 14 cores, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
+6-thread global route. Both miss the 20-minute aim. The flow through
+placement now runs beside the function checks (339 s at 7 threads), and
+takes about 1,190 s whether it has 5 threads or 7, so placement itself sets
+the time. The same run at `a50d9d0` failed only the floorplan check, on the
 fill of 52.54% against the 52% that sized the outline; that check now holds
 the frozen outline and reports the fill. The base's surviving mutants are
 two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
