@@ -170,6 +170,24 @@ this folder gives the details.
      - 0
      -
      - 104,017 instances, 61.72% (52.54% at the floorplan)
+   * - Scan output budget, shift (``scan-out-budget.rst``)
+     - constraints of ``14383b4``, ``bd9d359`` database
+     - ``signoff run --only slack``
+     - as the first pass in ``func``
+     -
+     - -63.5 (shift SS); ``scan_out[15]`` output hold +179.1 (was -167.3)
+     -
+     - not run
+     -
+   * - Final revision fill (``final-revision.rst``)
+     - ``2ae09a1``
+     - floorplan of the patched RTL, scratch build
+     -
+     -
+     -
+     -
+     -
+     - 54.78% (base 52.54%), 15,423.9 um2 of cells
    * - Clock tree plan, runs 1 to 3 (``cts-plan.rst``)
      - first pass placement, pre-freeze RTL
      - clock tree

@@ -42,8 +42,8 @@ pass's. The final revision is built by `make` from
 | Testbench | every run passes | 10 of 10 runs pass on the base and on the final | `signoff run --only design,bench` at `91670dd` |
 | Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359` (not run since the reset change) |
 | Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` (not run since the reset change) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 28 of 30, 15 of 20 | base: CI at `2ae09a1`; final: `signoff run -D revision=final --only mutants` on the final's RTL of `91670dd` |
-| Coverage | 90% of lines and branches | base 99.7% of lines, 99.5% of branches; final 99.75% of lines, 99.63% of branches | as above |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 29 of 30, 19 of 20 | base: CI at `2ae09a1` and `6a71c7f`; final: `signoff run -D revision=final --only design,bench,mutants` on the testbench of `6a26268` (`runs/final-revision.rst`) |
+| Coverage | 90% of lines and branches | base 99.7% of lines, 99.5% of branches; final 99.75% of lines, 99.63% of branches | base: CI at `6a71c7f`; final: `signoff run -D revision=final --only coverage` on the RTL of `91670dd`, before the rate test |
 | Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
@@ -54,8 +54,8 @@ pass's. The final revision is built by `make` from
 | Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
-| Global route overflow | none before detailed routing | 0 for both new floorplans | `runs/floorplan-band.rst`, `6c0ae18` |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,415 with the read band (1,585 in the first pass) | `runs/floorplan-band.rst`, `6c0ae18` |
+| Global route overflow | none before detailed routing | 0 with the read band after repair (and 0 for both new floorplans before it) | `make grt` at `2ae09a1`; `runs/floorplan-band.rst` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,418 with the read band after repair at global route (1,585 in the first pass) | `flow/route_report.tcl` in `make grt` at `2ae09a1` (`runs/floorplan-band.rst`) |
 | Detailed routing | no violation | 61,850 in the sign-off check, 3,325 shorts (round 0 only) | sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
