@@ -85,8 +85,8 @@ with the read band; run-length pages whose pairs straddle decoded beats out
 of step, which the final passes at half rate (stated in its interface); and
 the final revision's layout, views and release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `6a71c7f` in
-1,431 s on 14 cores, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
+CI passed all 8 steps from a clean clone with an empty HOME at `d5a106e` in
+1,475 s on 14 cores, at `6a71c7f` in 1,431 s, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
 6-thread global route. Both miss the 20-minute aim. The flow through
 placement now runs beside the function checks (339 s at 7 threads), and
 takes about 1,190 s whether it has 5 threads or 7, so placement itself sets
