@@ -2,6 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 REVISION ?= base
 WORK_HOME ?= build/$(REVISION)
 NUM_CORES ?= 8
+ECO_ROUNDS ?= 2
+# Useful skew on the clock gates (flow/gate_skew.tcl) is measured and left off: with up to eight
+# buffers a gate it set 217 buffers before 132 gates, cost 1,731 more hold buffers, and global
+# route then ended 58 ps short against 0.1 ps over without it (runs/gate-skew.rst).
+export GATE_SKEW_ROUNDS ?= 0
 
 CONFIG := flow/config.mk
 SDC_FILE ?= constraints/spu_func.sdc
@@ -27,10 +32,16 @@ endif
 
 # the platform assigns DONT_USE_CELLS outright, so the list goes on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# From the tree on, repair may size a scan flop up: synthesis maps no scan flop and scan insertion
+# gives each flop the SDFH of its drive, so a flop with a heavy load would otherwise keep SDFHx1
+# (238 ps of slew on a loader write enable at global route, runs/gate-skew.rst).
+LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) \
-	VERILOG_FILES="$(RTL)" SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PIN_SETTINGS)
+	VERILOG_FILES="$(RTL)" SDC_FILE=$(SDC_FILE) $(PIN_SETTINGS)
+ORFS = $(ORFS_COMMON) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_LAYOUT = $(ORFS_COMMON) DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
 RESULTS := $(WORK_HOME)/results/asap7/spu/$(REVISION)
 STAMPS := $(WORK_HOME)/stamps
@@ -50,18 +61,19 @@ space := $(empty) $(empty)
 pattern = ^export ($(subst $(space),|,$(strip $(1)))) 
 config_lines = sed -e :a -e '/\\$$/N; s/\\\n//; ta' $(CONFIG) | grep -E $(2) '$(call pattern,$(1))' || true
 
-# stage, previous stage, input files, config lines, result, flow targets
+# stage, previous stage, input files, config lines, result, flow targets, and 'layout' for the
+# stages that take the layout's cell list (which then goes into the stamp)
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( { cat $(STAMPS)/$(2).hash 2>/dev/null; cat $(3) /dev/null; $(4); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { cat $(STAMPS)/$(2).hash 2>/dev/null; cat $(3) /dev/null; $(4); $(if $(7),echo '$(LAYOUT_DONT_USE_CELLS)';) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(RESULTS)/$(5) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).hash 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
-		rm -f $(STAMPS)/$(1).hash && $(ORFS) $(6) && echo $$hash > $(STAMPS)/$(1).hash; \
+		rm -f $(STAMPS)/$(1).hash && $(if $(7),$(ORFS_LAYOUT),$(ORFS)) $(6) && echo $$hash > $(STAMPS)/$(1).hash; \
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds final-source frozen-pins check-floorplan utilization slvt-share \
+.PHONY: synth floorplan place cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share \
 	scan-flush four-state clock-skew views signoff signoff-revision clean
 
 final-source:
@@ -85,16 +97,20 @@ place: floorplan
 	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
 
 cts: place
-	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts)
+	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/gate_skew.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts,layout)
 
 grt: cts
-	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt)
+	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt,layout)
 
 route: grt
-	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)),5_2_route.odb,do-5_2_route,layout)
 
-final: route
-	$(call stage,final,route,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds)
+# the last violations, repaired on the routed database and routed again, then the fill
+eco: route
+	$(call stage,eco,route,flow/eco.tcl,echo "$(ECO_ROUNDS)",5_route.odb,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_ROUNDS=$(ECO_ROUNDS) do-5_route do-5_route.sdc,layout)
+
+final: eco
+	$(call stage,final,eco,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds,layout)
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan

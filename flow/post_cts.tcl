@@ -33,7 +33,10 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
-# timing repair after the tree, then legal placement
+# timing repair after the tree, useful skew on the clock gates whose enables still miss, a second
+# repair for the hold that the skew costs, then legal placement
+repair_timing_helper
+source flow/gate_skew.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

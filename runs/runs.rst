@@ -215,6 +215,24 @@ this folder gives the details.
      -
      -
      - 11,210.3 um2, 1.072 times the base
+   * - Sizing and gate skew, 8 rounds (``gate-skew.rst``)
+     - ``64c4838`` and the changes of that record
+     - global route, repair (stopped before the report)
+     - -58.3 (end of repair)
+     - not reached
+     - not reached
+     - not reached
+     -
+     - 217 skew buffers, 7,147 hold buffers at the tree; not adopted
+   * - Scan-flop sizing, no skew (``gate-skew.rst``)
+     - ``64c4838`` and the changes of that record
+     - global route with repair
+     - -69.1 (+0.1 at the end of repair)
+     - -6,965
+     - -11.6
+     - 0
+     -
+     - 5,416 hold buffers at the tree; routed in detail
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

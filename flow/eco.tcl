@@ -1,0 +1,187 @@
+# ECO on the routed database, run by 'make eco' between detailed routing and fill.
+#
+# Reads 5_2_route.odb, times it on parasitics extracted from its wires (OpenRCX with the platform's
+# rules, as the flow's final report does), repairs setup and hold with the flow's margins, places
+# only the new and resized cells, destroys the wires of every net whose pins changed or moved,
+# routes them again (guides for every net from a new global route, then detailed route at the
+# router's full round count, which keeps the wires that are left), and places the fill. Writes 5_3_fillcell.odb, which the flow copies to 5_route.odb, and
+# REPORTS_DIR/5_eco.rpt with the slack before and after, each on its own extraction.
+#
+# ECO_ROUNDS (default 1) repeats repair and routing on a fresh extraction while setup or hold still
+# misses. ECO_ROUTE_ARGS adds arguments to detailed_route; the signed-off run sets none, and a
+# trial of the script on an old database may cap the router's rounds with it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+  flush $report
+}
+
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+define_process_corner -ext_model_index 0 X
+
+# Extracted parasitics for timing. The resizer then estimates the nets it changes from placement:
+# left to take them from the routes, it crashed in an UnbufferMove (grt getPinGridPositions) and,
+# with an incremental global route started, stopped on guides older than their pins (RSZ-0074).
+# Both were seen in a trial of this script on an older routed database.
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
+  write_spef $spef
+  estimate_parasitics -placement
+  read_spef $spef
+  est::set_parasitics_src placement
+}
+
+proc eco_slack {label} {
+  say [format "%-22s setup %8.1f ps  TNS %10.1f ps  hold %8.1f ps  setup endpoints failing %d  hold endpoints failing %d" \
+    $label [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count max] \
+    [sta::endpoint_violation_count min]]
+}
+
+# every cell's master and place, and every net's pins, to find what the repair touched
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 1}]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[env_var_exists_and_non_empty ECO_ROUTE_ARGS]} {
+  lappend route_args {*}$::env(ECO_ROUTE_ARGS)
+}
+say "detailed_route $route_args"
+
+eco_extract
+eco_slack "routed"
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    say "round $round: setup and hold met, no repair"
+    break
+  }
+  set before [eco_snapshot]
+
+  # the old guides go; every net gets new ones from a whole global route after the repair
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  # repair_timing sets the source to the routes whenever the design is routed; for the repair
+  # alone the design is reported unrouted, so the source stays placement
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  set failed [catch {repair_timing_helper} message]
+  rename design_is_routed ""
+  rename eco_design_is_routed design_is_routed
+  if {$failed} {
+    error $message
+  }
+
+  # only new and resized cells move: the others are locked around legalisation
+  set old [lindex $before 0]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old $name]
+        && [lindex [dict get $old $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets whose pins changed, or that reach a new, resized or moved cell, lose their wires
+  lassign $before cells nets
+  set touched {}
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [lsort $pins]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  # guides for every net from a whole global route, with the flow's layer capacities; the router
+  # keeps the wires that are left and routes the rest
+  source flow/grt_layers.tcl
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  say "round $round: $changed_cells cells new, resized or moved, $removed removed; [dict size $touched] nets to route again"
+  detailed_route {*}$route_args
+  eco_extract
+  eco_slack "after round $round"
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+if {![design_is_routed]} {
+  say "eco: FAIL, unrouted nets"
+  close $report
+  exit 1
+}
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
