@@ -233,6 +233,24 @@ this folder gives the details.
      - 0
      -
      - 5,416 hold buffers at the tree; routed in detail
+   * - Detailed route of the sized run (``route-detail-band.rst``)
+     - ``01a5a73``
+     - detailed route, stopped in round 1
+     -
+     -
+     -
+     - 0
+     - 92,862 router violations after round 0
+     - 59 min 55 s for round 0 at 14 threads, 41.7 GB peak
+   * - M2 to M4 derated by 0.55, 0.45, 0.30 (``route-detail-band.rst``)
+     - ``01a5a73``, scratch script
+     - global route (stopped on GRT-0116)
+     -
+     -
+     -
+     - 8 (M4 4, M6 4)
+     - not run
+     - wire 1,764,559 um (+8%)
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -28,11 +28,31 @@ Since that run the core reset is distributed through registered copies
 (`2ad46a0`, `e72bbec`), which removes the first pass's worst setup class
 at its cause, and the floorplan splits each bank column about a read band at
 mid-height and holds no room for the final revision's decoder (`1fe4bf2`).
-Both have been through global route with repair (`make grt` at `2ae09a1`,
-50 min 46 s at 6 threads, against 2 h 17 min for the first pass), but not
-through detailed routing, so the sign-off figures below are still the first
-pass's. The final revision is built by `make` from
-`eco/final/` and passes the testbench with run-length pages.
+From the clock tree on, repair may now size scan flops up (`01a5a73`,
+`runs/gate-skew.rst`). With that, global route's repair ends at +0.1 ps.
+The project's report after the incremental reroute reads -69.1 ps, TNS
+-7.0 ns, with no overflow. Useful skew on the clock gates was tried and lost.
+
+That global route was routed in detail at the router's full round count.
+Round 0 took 60 minutes at 14 threads and left 92,862 violations, half of
+them on M2 (`runs/route-detail-band.rst`). The run was stopped in round 1,
+since it could not end within the working session, so there is still no
+routed database of the current RTL and floorplan. The sign-off figures
+below that need one are still the first pass's. A trial with M2 and M3
+held back in global route moved 40% of the M2 demand upward, but it
+overflowed M4 and M6. That points at the cell density in the band and spine.
+
+The ECO stage on the routed database (`make eco`, `flow/eco.tcl`) is
+written. It was tried on an older routed database, of the RTL before the
+reset change and routed to round 0 only. Its OpenRCX extraction read
+-385.6 ps there, the figure of the first pass's sign-off run. Its repair and its legalisation of only the new and
+resized cells ran through (3 buffers removed, 26 added, 532 resized, 769
+hold buffers, 1,942 cells placed). That trial was stopped in the global
+route that follows, to free memory for the detailed route, so the stage's
+rerouting part has not run yet.
+
+The final revision is built by `make` from `eco/final/` and passes the
+testbench with run-length pages.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -49,14 +69,14 @@ pass's. The final revision is built by `make` from
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); with the reset copies and the read band, -252.7 ps before repair and -92.9 ps after it at global route (TNS -1.7 ns; clock-gate enables and a bank row register), no OCV | sign-off run, `bd9d359`; `make grt` at `2ae09a1` and `flow/route_report.tcl` (`runs/floorplan-band.rst`) |
+| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` at `01a5a73` and `flow/route_report.tcl` (`runs/gate-skew.rst`) |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
-| Global route overflow | none before detailed routing | 0 with the read band after repair (and 0 for both new floorplans before it) | `make grt` at `2ae09a1`; `runs/floorplan-band.rst` |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,418 with the read band after repair at global route (1,585 in the first pass) | `flow/route_report.tcl` in `make grt` at `2ae09a1` (`runs/floorplan-band.rst`) |
-| Detailed routing | no violation | 61,850 in the sign-off check, 3,325 shorts (round 0 only) | sign-off run, `bd9d359` |
+| Global route overflow | none before detailed routing | 0 with the read band and sized scan flops after repair; 8 with M2 to M4 derated by 0.55, 0.45 and 0.30 (trial) | `make grt` at `01a5a73`; `runs/gate-skew.rst`, `runs/route-detail-band.rst` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` at `01a5a73` (`runs/gate-skew.rst`) |
+| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` at `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | 1.68% (an estimate: SRAM power as their views state, supply fed over the M9 pins) | sign-off run, `bd9d359` |
@@ -75,17 +95,20 @@ macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
-floorplan, in particular a full detailed route, setup at global route
-(-92.9 ps after repair with the read band, on clock-gate enables, and 17%
-cell growth from the floorplan, against the aim of about 10%); hold in
-`func` and `shift`; the clock tree, where four rebuilds missed the plan;
-5,418 hold buffers at the tree with the read band against 3,099 without,
-whose cause is not found; the M6 crossings, 13% above the plan's budget
-with the read band; run-length pages whose pairs straddle decoded beats out
-of step, which the final passes at half rate (stated in its interface); and
-the final revision's layout, views and release.
+floorplan, in particular a full detailed route (round 0 leaves 92,862
+violations, half on M2; the route does not fit in a working session as it
+stands); setup at global route (-69.1 ps after the reroute, TNS -7.0 ns) and
+the ECO stage's rerouting part, which has not run; 17% cell growth from the
+floorplan, against the aim of about 10%; hold in `func` and `shift`; the
+clock tree, where four rebuilds missed the plan; 5,416 hold buffers at the
+tree with the read band against 3,099 without, whose cause is not found; the
+M6 crossings, 15% above the plan's budget; run-length pages whose pairs
+straddle decoded beats out of step, which the final passes at half rate
+(stated in its interface); and the final revision's layout, views and
+release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `d5a106e` in
+CI passed all 8 steps from a clean clone with an empty HOME at `01a5a73` in
+1,825 s with `CI_CORES=10` beside a 4-thread global route, at `d5a106e` in
 1,475 s on 14 cores, at `6a71c7f` in 1,431 s, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
 6-thread global route. Both miss the 20-minute aim. The flow through
 placement now runs beside the function checks (339 s at 7 threads), and
@@ -136,7 +159,8 @@ that database, and the floorplan and scan check.
 
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route` and `make final`. They build the base revision in
+`make grt`, `make route`, `make eco` (repair on the routed database's
+extracted parasitics, rerouting and fill) and `make final`. They build the base revision in
 `build/base`; with `REVISION=final` they build the final revision in
 `build/final` from a copy of the RTL with `eco/final/` applied, placed in the
 frozen outline with every pin read from the base's routed database. `make
