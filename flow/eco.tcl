@@ -78,6 +78,35 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_ARGS]} {
 }
 say "detailed_route $route_args"
 
+# The router can stop on a pin left without an access point (DRT-1231), also on a net that the
+# repair did not touch. That net then loses its wires too, gets guides, and the route runs again,
+# up to five times. (In the trial on an older database the router logged DRT-1231 on three pins
+# and went on; whether it then stopped was not seen, so this path has not run.)
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]
+        && ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    say "detailed route stopped on $pin (DRT-1231); its net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+  error "eco: detailed route stopped on DRT-1231 five times"
+}
+
 eco_extract
 eco_slack "routed"
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -168,7 +197,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   pin_access
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   say "round $round: $changed_cells cells new, resized or moved, $removed removed; [dict size $touched] nets to route again"
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   eco_extract
   eco_slack "after round $round"
 }

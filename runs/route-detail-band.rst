@@ -198,6 +198,8 @@ What the next attempt needs, in this order:
 * less local density where the markers lie, for example cell padding in
   detailed placement, or a lower placement density together with the
   repair's cell growth cut;
-* layer capacities between the flow's and the trial's (a global route at
-  0.45, 0.35 and 0.25 was started for that, and its figures are added below
-  if it ended).
+* layer capacities between the flow's and the trial's. A global route at
+  0.45, 0.35 and 0.25, with congestion allowed, was started for that. After
+  30 extra rounds it still had overflow, and it began a second set of
+  rounds. It was stopped there, 7 rounds in, after 70 minutes, for the end
+  of the session.

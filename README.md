@@ -47,9 +47,11 @@ written. It was tried on an older routed database, of the RTL before the
 reset change and routed to round 0 only. Its OpenRCX extraction read
 -385.6 ps there, the figure of the first pass's sign-off run. Its repair and its legalisation of only the new and
 resized cells ran through (3 buffers removed, 26 added, 532 resized, 769
-hold buffers, 1,942 cells placed). That trial was stopped in the global
-route that follows, to free memory for the detailed route, so the stage's
-rerouting part has not run yet.
+hold buffers, 1,942 cells placed). A whole global route then routed only the
+4,108 nets whose pins had changed. The detailed router started, logged
+DRT-1231 (a pin without an access point) on three pins and went on. It was
+stopped at 10% of round 0 (`runs/eco-trial.rst`). So no ECO round has yet
+reached a routed database.
 
 The final revision is built by `make` from `eco/final/` and passes the
 testbench with run-length pages.
