@@ -234,7 +234,7 @@ this folder gives the details.
      -
      - 5,416 hold buffers at the tree; routed in detail
    * - Detailed route of the sized run (``route-detail-band.rst``)
-     - ``01a5a73``
+     - ``64c4838`` with the flow changes of ``01a5a73``
      - detailed route, stopped in round 1
      -
      -
@@ -243,7 +243,7 @@ this folder gives the details.
      - 92,862 router violations after round 0
      - 59 min 55 s for round 0 at 14 threads, 41.7 GB peak
    * - M2 to M4 derated by 0.55, 0.45, 0.30 (``route-detail-band.rst``)
-     - ``01a5a73``, scratch script
+     - the same database, scratch script
      - global route (stopped on GRT-0116)
      -
      -
@@ -251,6 +251,24 @@ this folder gives the details.
      - 8 (M4 4, M6 4)
      - not run
      - wire 1,764,559 um (+8%)
+   * - M2 to M4 derated by 0.45, 0.35, 0.25 (``route-detail-band.rst``)
+     - the same database, scratch script
+     - global route, stopped in its second set of extra rounds
+     -
+     -
+     -
+     - still overflowing after 30 extra rounds
+     - not run
+     - stopped after 70 minutes
+   * - ECO stage trial (``eco-trial.rst``)
+     - ``flow/eco.tcl`` of ``b623be2`` less its DRT-1231 retry, on an older routed database
+     - ECO repair, legalisation, global route; detailed route stopped at 10% of round 0
+     - -385.6 extracted before; -117.2 by the resizer's estimate after (1% of endpoints repaired)
+     - -118,471 before
+     - -66.8 before, -4.5 after (resizer)
+     - 4,108 nets rerouted globally
+     - DRT-1231 logged on 3 pins
+     - 26 buffers, 769 hold buffers, 532 resized
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

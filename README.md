@@ -71,14 +71,14 @@ testbench with run-length pages.
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` at `01a5a73` and `flow/route_report.tcl` (`runs/gate-skew.rst`) |
+| Setup at SS with OCV, `func` | no negative slack | first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`) |
 | Hold, `func` | no negative slack | -63.5 ps at SS, -69.4 ps at FF | sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | 118.1 ps; 60.24 ps on one pin at TT | sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
-| Global route overflow | none before detailed routing | 0 with the read band and sized scan flops after repair; 8 with M2 to M4 derated by 0.55, 0.45 and 0.30 (trial) | `make grt` at `01a5a73`; `runs/gate-skew.rst`, `runs/route-detail-band.rst` |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` at `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` at `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
+| Global route overflow | none before detailed routing | 0 with the read band and sized scan flops after repair; 8 with M2 to M4 derated by 0.55, 0.45 and 0.30 (trial) | `make grt` on `64c4838` with the flow changes of `01a5a73`; scratch global route on its database; `runs/gate-skew.rst`, `runs/route-detail-band.rst` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
+| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on the same working tree, the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | 1.68% (an estimate: SRAM power as their views state, supply fed over the M9 pins) | sign-off run, `bd9d359` |
@@ -112,7 +112,7 @@ release.
 CI passed all 8 steps from a clean clone with an empty HOME at `01a5a73` in
 1,825 s with `CI_CORES=10` beside a 4-thread global route, at `d5a106e` in
 1,475 s on 14 cores, at `6a71c7f` in 1,431 s, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
-6-thread global route. Both miss the 20-minute aim. The flow through
+6-thread global route. Every one of these misses the 20-minute aim (1,200 s), so the CI time stays open. The flow through
 placement now runs beside the function checks (339 s at 7 threads), and
 takes about 1,190 s whether it has 5 threads or 7, so placement itself sets
 the time. The same run at `a50d9d0` failed only the floorplan check, on the
