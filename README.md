@@ -109,7 +109,8 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `01a5a73` in
+CI passed all 8 steps from a clean clone with an empty HOME at `0959d82` in
+1,908 s on 14 cores (placement alone 1,607 s), at `01a5a73` in
 1,825 s with `CI_CORES=10` beside a 4-thread global route, at `d5a106e` in
 1,475 s on 14 cores, at `6a71c7f` in 1,431 s, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
 6-thread global route. Every one of these misses the 20-minute aim (1,200 s), so the CI time stays open. The flow through
