@@ -73,7 +73,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share \
+.PHONY: synth floorplan place cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share pin-table \
 	scan-flush four-state clock-skew views signoff signoff-revision clean
 
 final-source:
@@ -126,6 +126,11 @@ SKEW_DB ?= 6_final.odb
 clock-skew:
 	$(ORFS) run CORNERS=slow SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_SLOW) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_slow
 	$(ORFS) run CORNERS=fast SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF_FAST) RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_fast
+
+# the signal pins' layers and locations for the integration document, from the floorplan (the final
+# revision copies every pin from the base)
+pin-table: floorplan
+	PIN_DB=$(RESULTS)/2_floorplan.odb PIN_TABLE=doc/pins.csv openroad -no_init -exit scripts/pin_table.tcl
 
 # hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC
 views: final
