@@ -73,7 +73,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share pin-table \
+.PHONY: synth floorplan place place-report cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share pin-table \
 	scan-flush four-state clock-skew views signoff signoff-revision clean
 
 final-source:
@@ -94,9 +94,15 @@ floorplan: synth $(PINS_READY)
 	$(call stage,floorplan,synth,flow/outline.tcl flow/scan_insert.tcl $(PIN_SCRIPTS) flow/macros.tcl flow/pdn.tcl,$(call config_lines,$(SYNTH_SETTINGS) $(LATER_SETTINGS),-v),2_floorplan.odb,do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/layout_image.py,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
+	$(call stage,place,floorplan,flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl,$(call config_lines,$(PLACE_SETTINGS)),3_place.odb,do-place)
 
-cts: place
+# The placement's timing, congestion estimate, M6 crossings and picture. A stage of its own, which
+# the tree waits for but CI's 'make place' does not (its global route took 11.5 of the 21 minutes
+# of placement at 7 threads). The tree's stamp follows the placement's, not this one's.
+place-report: place
+	$(call stage,place-report,place,flow/place_report.tcl flow/layout_image.py,true,3_report.done,run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_report)
+
+cts: place place-report
 	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/gate_skew.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts,layout)
 
 grt: cts

@@ -76,3 +76,8 @@ close $usage
 set ::env(LAYOUT_DB) $::env(RESULTS_DIR)/3_place.odb
 set ::env(LAYOUT_PNG) $reports/3_place.png
 exec $::env(OPENROAD_EXE) -python -no_init -exit flow/layout_image.py 2>@1
+
+# done, for the stage's stamp
+set done [open $::env(RESULTS_DIR)/3_report.done w]
+puts $done "place report of 3_place.odb"
+close $done
