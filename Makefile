@@ -35,7 +35,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # From the tree on, repair may size a scan flop up: synthesis maps no scan flop and scan insertion
 # gives each flop the SDFH of its drive, so a flop with a heavy load would otherwise keep SDFHx1
 # (238 ps of slew on a loader write enable at global route, runs/gate-skew.rst).
-LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+# The layout list also frees the HB delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
+# bars: hold repair then needs fewer and smaller cells than with BUFx2 alone. Every other xp cell
+# (A*, HA*, I*, M*, N*, O*, X*) stays barred.
+LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) \
@@ -49,7 +53,8 @@ STAMPS := $(WORK_HOME)/stamps
 # settings read by synthesis; the floorplan stamp covers every other line of the config
 SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_LIBS CORNER \
 	ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL
-PLACE_SETTINGS := PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
+PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
 ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 DETAIL_SETTINGS := DETAILED_ROUTE_END_ITERATION
@@ -108,8 +113,10 @@ cts: place place-report
 grt: cts
 	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt,layout)
 
+# A cap on the router's rounds given on make's command line (a measurement run, never the signed-off
+# one) goes into the stamp, so that a later run without it routes again.
 route: grt
-	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)),5_2_route.odb,do-5_2_route,layout)
+	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)); echo "$(DETAILED_ROUTE_END_ITERATION)",5_2_route.odb,do-5_2_route,layout)
 
 # the last violations, repaired on the routed database and routed again, then the fill
 eco: route

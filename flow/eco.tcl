@@ -144,6 +144,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend locked $inst
     }
   }
+  set padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+  set_placement_padding -global -left $padding -right $padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
