@@ -35,11 +35,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # From the tree on, repair may size a scan flop up: synthesis maps no scan flop and scan insertion
 # gives each flop the SDFH of its drive, so a flop with a heavy load would otherwise keep SDFHx1
 # (238 ps of slew on a loader write enable at global route, runs/gate-skew.rst).
-# The layout list also frees the HB delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
-# bars: hold repair then needs fewer and smaller cells than with BUFx2 alone. Every other xp cell
-# (A*, HA*, I*, M*, N*, O*, X*) stays barred.
-LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-	O*xp*_ASAP7* X*xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+# Freeing the HB delay cells for hold halved the hold cells, but the one run with them alone ran
+# at another thread count and ended congested after repair (runs/pad-hold-cells.rst); they stay
+# barred until a run at the committed thread counts shows them through global route.
+LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) \

@@ -50,12 +50,8 @@ export POST_PDN_TCL = flow/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
-# One site of padding each side of every cell in global and detailed placement. Round 0 of the
-# detailed route left 92,862 violations, 40,000 of them on M2 (end-of-line keep-out, shorts,
-# spacing) at cells' pin access, with abutting cells' access vias on the same M2 tracks
-# (runs/route-detail-band.rst); the padding keeps a gap of two sites between cells.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# One site of cell padding in placement was tried and rejected: round 0 of the detailed route fell
+# by 7% only, and wire grew by 5% (runs/pad-hold-cells.rst).
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 
