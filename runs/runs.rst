@@ -269,6 +269,33 @@ this folder gives the details.
      - 4,108 nets rerouted globally
      - DRT-1231 logged on 3 pins
      - 26 buffers, 769 hold buffers, 532 resized
+   * - Committed flow rebuilt (``pad-hold-cells.rst``, run A)
+     - ``dafd4f1``
+     - global route with repair, 7 threads
+     - -69.1 (-272.0 before repair, +0.1 at its end)
+     - -6,965
+     - -11.6
+     - 0
+     - not run
+     - 102,270 instances after the tree, 5,416 hold buffers; the same figures as the scan-flop sizing run
+   * - Cell padding and HB delay cells (``pad-hold-cells.rst``, run B)
+     - trial ``19b439f``
+     - global route with repair, 7 threads; detailed route rounds 0 and 1 at 12 threads
+     - -208.6 (-432.2 before repair, -41.4 at its end)
+     - -52,347
+     - -4.4
+     - 0
+     - round 0: 86,315 violations (58 min); round 1: ROUND1
+     - 99,889 instances after the tree, 2,833 hold cells; wire +5%; rejected
+   * - HB delay cells alone (``pad-hold-cells.rst``, run C)
+     - ``896ede0`` with the trial's cell list
+     - global route with repair, 3 threads; stopped at the reroute after repair (GRT-0116)
+     - -45.2 at the end of repair (-267.7 before)
+     - -10,186 at the end of repair
+     -
+     - congestion after repair
+     - not run
+     - 99,828 instances after the tree, 2,975 hold cells; not adopted
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

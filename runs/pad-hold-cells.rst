@@ -1,0 +1,121 @@
+Cell padding and delay cells for hold, judged at global and detailed route
+=========================================================================
+
+Round 0 of the detailed route left 92,862 violations, 40,000 of them on M2
+(end-of-line keep-out 18,214, shorts 7,762, recheck 7,836), at the cells' pin
+access (run record Detailed route of the read band). Two causes were
+proposed there: abutting cells whose access vias crowd the same M2 tracks,
+and the cell growth after placement, of which the 5,416 hold buffers of the
+tree stage are the largest single part. Each got one change:
+
+* Padding: ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1`` and
+  ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1`` (one site each side of every
+  cell, so two sites between neighbours), in ``flow/config.mk``, with both
+  names in the placement stamp and the ECO stage's legalisation taking the
+  same padding.
+* Delay cells for hold: the layout's cell list frees ``HB1xp67`` to
+  ``HB4xp67``, which the platform's ``*xp*`` bars, and keeps every other xp
+  cell barred (``A*xp*``, ``HA*xp*``, ``I*xp*``, ``M*xp*``, ``N*xp*``,
+  ``O*xp*``, ``X*xp*``).
+
+Both changes are in commit ``19b439f`` (the trial) and were taken out again
+in the commit after it, which restores the lists of ``dafd4f1``.
+
+Runs
+----
+
+All three start from the same synthesis and floorplan (RTL of ``dafd4f1``,
+built at 22:45 on 2026-12-23). Slack is the project's report
+(``flow/route_report.tcl``) at SS in ``func`` on global-route parasitics.
+Hold cells and instances are counted in ``4_cts.odb`` (the resizer's own
+"Inserted N hold buffers" line printed 1,901 and 10 for runs B and C, which
+is not what the databases hold).
+
+* A: ``make grt NUM_CORES=7`` at ``dafd4f1``, the flow as committed. It
+  repeats the scan-flop sizing run of the run record Scan-flop sizing and
+  useful skew on the clock gates figure for figure.
+* B: padding and delay cells, ``make grt NUM_CORES=7`` on a work tree of
+  ``dafd4f1`` with the changes of ``19b439f`` (less the placement report's split
+  of ``896ede0``, which changes no database), then ``make route
+  NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1`` (rounds 0 and 1 only, a
+  measurement).
+* C: delay cells alone, ``make grt NUM_CORES=3`` on a work tree of
+  ``896ede0`` with the delay-cell list. Its placement ran at 3 threads, A's
+  at 7, so A and C do not start from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A: as committed
+     - B: padding and delay cells
+     - C: delay cells
+   * - Hold cells at the tree
+     - 5,416 (``BUFx2``)
+     - 2,833 (all ``HB*xp67``)
+     - 2,975 (2,964 ``HB*xp67``)
+   * - Instances after the tree
+     - 102,270
+     - 99,889
+     - 99,828
+   * - Global route before repair: overflow, wire
+     - 0 after extra rounds, 1,631,405 um (after repair)
+     - 0 after 29 min of extra rounds, 1,713,455 um (+5%)
+     - 0 after 12 min, 1,622,319 um
+   * - Setup before repair
+     - -272.0 ps, 711 endpoints
+     - -432.2 ps, 1,002 endpoints
+     - -267.7 ps, 772 endpoints
+   * - Setup at the end of repair
+     - +0.1 ps
+     - -41.4 ps, 2 endpoints
+     - -45.2 ps, 108 endpoints
+   * - Incremental reroute after repair
+     - 0 overflow
+     - 0 overflow
+     - GRT-0116: congestion left, stage stopped, no database
+   * - The project's report after the reroute
+     - -69.1 ps, TNS -6,965 ps; hold -11.6 ps
+     - -208.6 ps, TNS -52,347 ps; hold -4.4 ps
+     - not reached
+   * - M6 crossings, innermost west column
+     - 1,442
+     - 1,518
+     - not reached
+   * - Detailed route, round 0
+     - 92,862 in 59 min 55 s at 14 threads (earlier run of the same flow)
+     - 86,315 in 58 min 11 s at 12 threads, peak 41.7 GB
+     - not run
+   * - Detailed route, round 1
+     - not run
+     - ROUND1
+     - not run
+
+Round 0 of run B by layer (DRT-0199): M2 37,625 (end-of-line keep-out 16,777,
+recheck 7,913, shorts 7,324, end of line 3,568, spacing 2,041), M3 21,336,
+M4 15,893, the rest 11,461. The distribution is that of the run without
+padding.
+
+Reading
+-------
+
+Padding did not clear the router's M2 faults: round 0 fell by 7%, with the
+same share on M2 and the same kinds. So the crowding is not between
+neighbouring cells; the faults lie at the access points within each cell,
+where the router keeps two accesses of one cell on adjacent M2 tracks inside
+the keep-out of ASAP7's M2 end-of-line rule. Padding also cost 5% of wire, a
+placement that started 160 ps further from timing, and after the reroute a
+lane's compare net with 61.5 fF of detour (307 ps on one gate,
+``g_lane[4]``'s row registers, -208.6 ps). It is rejected.
+
+The delay cells halve the hold cells (5,416 to 2,833 and 2,975) and take
+2,400 instances out of the tree stage. Run C then missed at the global
+route's incremental reroute after repair, which run A passed; its placement
+ran at another thread count, so that miss cannot be laid on the delay cells
+alone. Both results show the same thing: at the frozen outline the base sits
+at the edge of what global routing can carry (A reaches no overflow only
+after its extra rounds, C does not after repair). The delay cells stay out of
+the committed flow until a run at A's thread counts shows them through the
+reroute.
+
+What was not done: a detailed route of run C, and run A's round 1.

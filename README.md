@@ -40,7 +40,21 @@ since it could not end within the working session, so there is still no
 routed database of the current RTL and floorplan. The sign-off figures
 below that need one are still the first pass's. A trial with M2 and M3
 held back in global route moved 40% of the M2 demand upward, but it
-overflowed M4 and M6. That points at the cell density in the band and spine.
+overflowed M4 and M6.
+
+One site of cell padding in placement, tried against the router's M2 faults,
+took round 0 only from 92,862 to 86,315 violations with the same share on M2,
+and cost 5% of wire and 140 ps of setup after global route's reroute: the
+faults lie at the access points within each cell, not between neighbours.
+It is rejected. Freeing the HB delay cells for hold halves the hold cells
+(5,416 to about 2,900), but the one run with them alone, at another
+placement thread count, ended congested at the reroute after repair; they
+stay barred until a run at the committed thread counts shows them through
+(`runs/pad-hold-cells.rst`). The rebuilt committed flow repeated its global
+route figure for figure. Every run this far leaves the base at the edge of
+what global routing carries in the frozen outline, and the detailed router
+needs about an hour a round at 12 to 14 threads, so a full detailed route
+does not fit in a working session beside the rest of the flow.
 
 The ECO stage on the routed database (`make eco`, `flow/eco.tcl`) is
 written. It was tried on an older routed database, of the RTL before the
@@ -78,7 +92,7 @@ testbench with run-length pages.
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
 | Global route overflow | none before detailed routing | 0 with the read band and sized scan flops after repair; 8 with M2 to M4 derated by 0.55, 0.45 and 0.30 (trial) | `make grt` on `64c4838` with the flow changes of `01a5a73`; scratch global route on its database; `runs/gate-skew.rst`, `runs/route-detail-band.rst` |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on the same working tree, the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
+| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); with one site of cell padding (rejected) 86,315 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on the same working tree, the flow of `01a5a73` (`runs/route-detail-band.rst`); padding: `make route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1` on the trial of `19b439f` (`runs/pad-hold-cells.rst`); sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | 1.68% (an estimate: SRAM power as their views state, supply fed over the M9 pins) | sign-off run, `bd9d359` |
@@ -103,22 +117,25 @@ stands); setup at global route (-69.1 ps after the reroute, TNS -7.0 ns) and
 the ECO stage's rerouting part, which has not run; 17% cell growth from the
 floorplan, against the aim of about 10%; hold in `func` and `shift`; the
 clock tree, where four rebuilds missed the plan; 5,416 hold buffers at the
-tree with the read band against 3,099 without, whose cause is not found; the
+tree with the read band against 3,099 without, whose cause is not found
+(freeing the HB delay cells halves them; not adopted yet); the
 M6 crossings, 15% above the plan's budget; run-length pages whose pairs
 straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `0959d82` in
-1,908 s on 14 cores (placement alone 1,607 s), at `01a5a73` in
-1,825 s with `CI_CORES=10` beside a 4-thread global route, at `d5a106e` in
-1,475 s on 14 cores, at `6a71c7f` in 1,431 s, and at `2ae09a1` in 1,445 s with `CI_CORES=9` beside a
-6-thread global route. Every one of these misses the 20-minute aim (1,200 s), so the CI time stays open. The flow through
-placement now runs beside the function checks (339 s at 7 threads), and
-takes about 1,190 s whether it has 5 threads or 7, so placement itself sets
-the time. The same run at `a50d9d0` failed only the floorplan check, on the
-fill of 52.54% against the 52% that sized the outline; that check now holds
-the frozen outline and reports the fill. The base's surviving mutants are
+CI passed all 8 steps from a clean clone with an empty HOME at `896ede0` in
+915 s with `CI_CORES=8`, beside global route's timing repair of another
+run, within the 20-minute aim (1,200 s). That commit made the placement
+report (its congestion global route took 11.5 of placement's 21 minutes at
+7 threads) a stage of its own, `make place-report`, which the tree waits for
+and CI's `make place` does not. Before it every CI run missed the aim
+(1,908 s at `0959d82` on 14 cores). The steps took: the sign-off command's
+function checks 543 s and the flow through placement 669 s, side by side;
+the placed-database check 73 s, the early sign-off run 96 s and the
+floorplan check 72 s. The same run at `a50d9d0` failed only the floorplan
+check, on the fill of 52.54% against the 52% that sized the outline; that
+check now holds the frozen outline and reports the fill. The base's surviving mutants are
 two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
 `ready_q` stuck at 1, a crossbar return select's reset value and a bank's
 `read_done_q` stuck at 1. By reading the RTL, none of them changes a port:
@@ -161,7 +178,9 @@ placement with a check of the placed database, the early sign-off run on
 that database, and the floorplan and scan check.
 
 The flow stages are Makefile targets that rerun when the content of their
-inputs changes: `make synth`, `make floorplan`, `make place`, `make cts`,
+inputs changes: `make synth`, `make floorplan`, `make place`, `make
+place-report` (placement timing, congestion estimate, M6 crossings and
+picture), `make cts`,
 `make grt`, `make route`, `make eco` (repair on the routed database's
 extracted parasitics, rerouting and fill) and `make final`. They build the base revision in
 `build/base`; with `REVISION=final` they build the final revision in
@@ -177,8 +196,10 @@ extracted parasitics, the scan flush on the routed database and the
 four-state run. Both ran to their end on the first pass (`runs/first-pass.rst`),
 where `make signoff` ended with an error because the sign-off run failed. A
 capped detailed route, as in the first pass, is set by
-`DETAILED_ROUTE_END_ITERATION` in `flow/config.mk`, which the route stamp
-covers.
+`DETAILED_ROUTE_END_ITERATION` in `flow/config.mk` or on make's command line
+(a measurement, never the signed-off run); the route stamp covers both.
+`make pin-table` writes `doc/pins.csv`, every signal pin's edge, layer and
+location, from the floorplan.
 
 ## Repository
 
