@@ -41,7 +41,11 @@ is not what the databases hold).
   measurement).
 * C: delay cells alone, ``make grt NUM_CORES=3`` on a work tree of
   ``896ede0`` with the delay-cell list. Its placement ran at 3 threads, A's
-  at 7, so A and C do not start from the same placement.
+  at 7, and came out the same (``3_5_place_dp.odb`` has the same digest in
+  the flow's log), so A and C differ from the tree on by the cell list, and
+  in global route by the thread count.
+* D: run C again at 7 threads from placement, to tell the cell list from the
+  thread count. Its placement and tree came out as C's (the same digests).
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +92,7 @@ is not what the databases hold).
      - not run
    * - Detailed route, round 1
      - not run
-     - ROUND1
+     - 27,886 violations after 1 h 35 min (rounds 0 and 1 together 2 h 33 min at 12 threads, peak 44.3 GB; the global route of run D ran beside it for its last 40 minutes)
      - not run
 
 Round 0 of run B by layer (DRT-0199): M2 37,625 (end-of-line keep-out 16,777,
@@ -110,12 +114,18 @@ lane's compare net with 61.5 fF of detour (307 ps on one gate,
 
 The delay cells halve the hold cells (5,416 to 2,833 and 2,975) and take
 2,400 instances out of the tree stage. Run C then missed at the global
-route's incremental reroute after repair, which run A passed; its placement
-ran at another thread count, so that miss cannot be laid on the delay cells
-alone. Both results show the same thing: at the frozen outline the base sits
+route's incremental reroute after repair, which run A passed from the same
+placement; its global route ran at 3 threads against A's 7, which run D
+settles (below). Both results show the same thing: at the frozen outline the base sits
 at the edge of what global routing can carry (A reaches no overflow only
 after its extra rounds, C does not after repair). The delay cells stay out of
 the committed flow until a run at A's thread counts shows them through the
 reroute.
+
+Round 1 of run B took violations from 86,315 to 27,886 (-68%) in 1 h 35 min.
+The first pass's round 1 had reached 39,009 at 80%. The later rounds repair
+only around markers and run shorter, but at this rate the router alone needs
+well over three hours to converge, which with the 1 h 50 min from synthesis
+to global route does not fit in a working session.
 
 What was not done: a detailed route of run C, and run A's round 1.

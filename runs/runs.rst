@@ -285,11 +285,11 @@ this folder gives the details.
      - -52,347
      - -4.4
      - 0
-     - round 0: 86,315 violations (58 min); round 1: ROUND1
+     - round 0: 86,315 violations (58 min); round 1: 27,886 (1 h 35 min)
      - 99,889 instances after the tree, 2,833 hold cells; wire +5%; rejected
    * - HB delay cells alone (``pad-hold-cells.rst``, run C)
      - ``896ede0`` with the trial's cell list
-     - global route with repair, 3 threads; stopped at the reroute after repair (GRT-0116)
+     - global route with repair, 3 threads (placement as run A's); stopped at the reroute after repair (GRT-0116)
      - -45.2 at the end of repair (-267.7 before)
      - -10,186 at the end of repair
      -

@@ -52,9 +52,11 @@ placement thread count, ended congested at the reroute after repair; they
 stay barred until a run at the committed thread counts shows them through
 (`runs/pad-hold-cells.rst`). The rebuilt committed flow repeated its global
 route figure for figure. Every run this far leaves the base at the edge of
-what global routing carries in the frozen outline, and the detailed router
-needs about an hour a round at 12 to 14 threads, so a full detailed route
-does not fit in a working session beside the rest of the flow.
+what global routing carries in the frozen outline. The padded trial's
+detailed route was run to the end of round 1 as a measurement: 86,315
+violations after round 0 (58 min) and 27,886 after round 1 (1 h 35 min), at
+12 threads. At that rate a full detailed route takes well over three hours,
+and does not fit in a working session beside the rest of the flow.
 
 The ECO stage on the routed database (`make eco`, `flow/eco.tcl`) is
 written. It was tried on an older routed database, of the RTL before the
