@@ -129,3 +129,61 @@ well over three hours to converge, which with the 1 h 50 min from synthesis
 to global route does not fit in a working session.
 
 What was not done: a detailed route of run C, and run A's round 1.
+
+Where round 1 left its markers
+------------------------------
+
+``scripts/marker_map.py`` counted the markers of the router's report after
+round 1 of run B (``5_route_drc.rpt``, 25,991 markers; the router's own
+count was 27,886) in 5 um tiles and drew ``route-round1-markers.png`` (white
+none, yellow to dark red as the count grows, full colour at the 99th
+percentile, 183 a tile; north up)::
+
+   python3 scripts/marker_map.py build/base/reports/asap7/spu/base/5_route_drc.rpt \
+       269.946 207.630 runs/route-round1-markers.png 5
+
+By layer: M2 8,302, M3 7,470, M4 6,371, M5 1,504, the rest 2,344. By type:
+end-of-line keep-out 10,000, metal spacing 5,549, shorts 4,617, end of line
+2,820, cut spacing 1,623. By height, in eighths of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - Markers
+     - Share
+   * - 181.7 to 207.6
+     - 891
+     - 3.4%
+   * - 155.7 to 181.7
+     - 1,014
+     - 3.9%
+   * - 129.8 to 155.7
+     - 2,728
+     - 10.5%
+   * - 103.8 to 129.8
+     - 9,933
+     - 38.2%
+   * - 77.9 to 103.8
+     - 10,229
+     - 39.4%
+   * - 51.9 to 77.9
+     - 667
+     - 2.6%
+   * - 26.0 to 51.9
+     - 296
+     - 1.1%
+   * - 0.0 to 26.0
+     - 233
+     - 0.9%
+
+Three quarters of what round 1 left lies in the quarter of the die around
+the read band (the floorplan log gives the band between the bank rows as y
+86.18 to 121.44 um), and the densest tiles lie at x 90 to 115 um, where the
+west wing's band meets the spine (547 markers in the tile at 100, 105). The
+columns between the banks carry a thin line of markers; the bank rows
+themselves and the north and south ends of the spine are nearly clean. So
+the router's difficulty is the cell and wire density that the band
+gathers, not the die as a whole, and the next attempt belongs in the
+floorplan: a taller band or two bands, so that the lanes' and the
+crossbar's logic spreads over more rows beside the banks' read pins.
