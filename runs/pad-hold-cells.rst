@@ -181,8 +181,9 @@ Three quarters of what round 1 left lies in the quarter of the die around
 the read band (the floorplan log gives the band between the bank rows as y
 86.18 to 121.44 um), and the densest tiles lie at x 90 to 115 um, where the
 west wing's band meets the spine (547 markers in the tile at 100, 105). The
-columns between the banks carry a thin line of markers; the bank rows
-themselves and the north and south ends of the spine are nearly clean. So
+spine north of the band carries most of the rest (its logic; the code
+buffers' two SRAMs fill the spine's south half), the columns between the
+banks a thin line each, and the areas over the SRAMs almost none. So
 the router's difficulty is the cell and wire density that the band
 gathers, not the die as a whole, and the next attempt belongs in the
 floorplan: a taller band or two bands, so that the lanes' and the
