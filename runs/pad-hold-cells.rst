@@ -183,8 +183,18 @@ the read band (the floorplan log gives the band between the bank rows as y
 west wing's band meets the spine (547 markers in the tile at 100, 105). The
 spine north of the band carries most of the rest (its logic; the code
 buffers' two SRAMs fill the spine's south half), the columns between the
-banks a thin line each, and the areas over the SRAMs almost none. So
-the router's difficulty is the cell and wire density that the band
-gathers, not the die as a whole, and the next attempt belongs in the
-floorplan: a taller band or two bands, so that the lanes' and the
-crossbar's logic spreads over more rows beside the banks' read pins.
+banks a thin line each, and the areas over the SRAMs almost none.
+
+``route-round1-padded.png`` is the routed database before fill
+(``flow/layout_image.py`` on ``5_2_route.odb``; flip-flops dark blue, other
+cells light blue, clock gates red, SRAMs grey, empty rows white). The band is
+full of cells from end to end. Its middle in each wing, 30 to 50 um from the
+spine, holds logic without flip-flops, and the registers crowd where the
+band meets the spine, where the markers are densest: there the read data of
+eight banks a wing converge on the lanes and the crossbar. The only empty
+rows left are in the inner columns beside the code buffers, south of the
+band. So the router's difficulty is the cells and wire that the band
+gathers, and the next attempt belongs in the floorplan: a taller band, or a
+second one, so that the lanes' and crossbar's logic spreads over more rows
+beside the banks' read pins. It is to be judged by the marker map of
+round 0 against this one.
