@@ -115,7 +115,8 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the testbench, mutant and coverage checks on both revisions' RTL,
+Closed: the CI time (915 s at `896ede0`, within 20 minutes), the testbench,
+mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
 runs, both equivalence proofs, structure, crossings, placement and taps,
@@ -127,7 +128,8 @@ floorplan, in particular a full detailed route (round 0 leaves 92,862
 violations, half on M2; the route does not fit in a working session as it
 stands); setup at global route (-69.1 ps after the reroute, TNS -7.0 ns) and
 the ECO stage's rerouting part, which has not run; 17% cell growth from the
-floorplan, against the aim of about 10%; hold in `func` and `shift`; the
+floorplan, against the aim of about 10%; hold in `func` and `shift` (met on
+the padded trial's two-round route, a measurement); the
 clock tree, where four rebuilds missed the plan; 5,416 hold buffers at the
 tree with the read band against 3,099 without, whose cause is not found
 (freeing the HB delay cells halves them; not adopted yet); the
