@@ -296,6 +296,15 @@ this folder gives the details.
      - congestion after repair
      - not run
      - 99,828 instances after the tree, 2,975 hold cells; not adopted
+   * - Sign-off checks on the padded trial's route (``signoff-padded-trial.rst``)
+     - trial ``19b439f``, route of run B (rounds 0 and 1)
+     - ECO stage without repair, final stage, ``signoff run --only parasitics,slack,clocks,electrical,power,ir`` (a measurement)
+     - -359.8 at SS (extracted)
+     - -129,300
+     - +0.5 (met in both modes at SS and FF)
+     - 27,886 router violations left
+     - not run
+     - port skew 116.2 ps; 905 slew misses at SS; drop 1.08/1.09%; 158.5 mW
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
