@@ -35,9 +35,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # From the tree on, repair may size a scan flop up: synthesis maps no scan flop and scan insertion
 # gives each flop the SDFH of its drive, so a flop with a heavy load would otherwise keep SDFHx1
 # (238 ps of slew on a loader write enable at global route, runs/gate-skew.rst).
-# Freeing the HB delay cells for hold halved the hold cells, but the one run with them alone ran
-# at another thread count and ended congested after repair (runs/pad-hold-cells.rst); they stay
-# barred until a run at the committed thread counts shows them through global route.
+# Freeing the HB delay cells for hold halved the hold cells, but with them global route's repair
+# ended 45 ps short and its incremental reroute congested (GRT-0116), at 3 and at 7 threads
+# (runs/pad-hold-cells.rst); they stay barred.
 LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

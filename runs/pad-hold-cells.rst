@@ -44,8 +44,9 @@ is not what the databases hold).
   at 7, and came out the same (``3_5_place_dp.odb`` has the same digest in
   the flow's log), so A and C differ from the tree on by the cell list, and
   in global route by the thread count.
-* D: run C again at 7 threads from placement, to tell the cell list from the
-  thread count. Its placement and tree came out as C's (the same digests).
+* D: run C again, ``make grt NUM_CORES=7`` from placement, to tell the cell
+  list from the thread count. Its placement and tree came out as C's (the
+  same digests).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ is not what the databases hold).
    * - Figure
      - A: as committed
      - B: padding and delay cells
-     - C: delay cells
+     - C and D: delay cells (the same figures)
    * - Hold cells at the tree
      - 5,416 (``BUFx2``)
      - 2,833 (all ``HB*xp67``)
@@ -115,12 +116,18 @@ lane's compare net with 61.5 fF of detour (307 ps on one gate,
 The delay cells halve the hold cells (5,416 to 2,833 and 2,975) and take
 2,400 instances out of the tree stage. Run C then missed at the global
 route's incremental reroute after repair, which run A passed from the same
-placement; its global route ran at 3 threads against A's 7, which run D
-settles (below). Both results show the same thing: at the frozen outline the base sits
+placement. Run D, the same at 7 threads, repeated run C figure for figure
+(the same global route demand by layer and wire, setup -267.7 ps before
+repair and -45.2 ps at its end, 108 endpoints, and GRT-0116 at the reroute),
+so the miss comes from the cell list, not the thread count. Both results show the same thing: at the frozen outline the base sits
 at the edge of what global routing can carry (A reaches no overflow only
 after its extra rounds, C does not after repair). The delay cells stay out of
-the committed flow until a run at A's thread counts shows them through the
-reroute.
+the committed flow. Before they come back, the reason why the repair with
+them ends 45 ps short (where run A's ends at +0.1 ps) and grows the
+congestion needs reading from the paths; one candidate is the slow HB cells
+that hold repair puts on paths that become setup-critical at global route,
+and the same cells driving long wires show up in the slew and capacitance
+misses of the run record Sign-off checks on the padded trial's route.
 
 Round 1 of run B took violations from 86,315 to 27,886 (-68%) in 1 h 35 min.
 The first pass's round 1 had reached 39,009 at 80%. The later rounds repair

@@ -296,6 +296,15 @@ this folder gives the details.
      - congestion after repair
      - not run
      - 99,828 instances after the tree, 2,975 hold cells; not adopted
+   * - HB delay cells alone at 7 threads (``pad-hold-cells.rst``, run D)
+     - ``896ede0`` with the trial's cell list
+     - global route with repair, 7 threads; stopped at the reroute after repair (GRT-0116)
+     - -45.2 at the end of repair (-267.7 before), as run C
+     - -10,186 at the end of repair
+     -
+     - congestion after repair
+     - not run
+     - the same figures as run C: the cell list, not the thread count
    * - Sign-off checks on the padded trial's route (``signoff-padded-trial.rst``)
      - trial ``19b439f``, route of run B (rounds 0 and 1)
      - ECO stage without repair, final stage, ``signoff run --only parasitics,slack,clocks,electrical,power,ir`` (a measurement)

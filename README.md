@@ -47,10 +47,9 @@ took round 0 only from 92,862 to 86,315 violations with the same share on M2,
 and cost 5% of wire and 140 ps of setup after global route's reroute: the
 faults lie at the access points within each cell, not between neighbours.
 It is rejected. Freeing the HB delay cells for hold halves the hold cells
-(5,416 to about 2,900), but the one run with them alone, at another
-placement thread count, ended congested at the reroute after repair; they
-stay barred until a run at the committed thread counts shows them through
-(`runs/pad-hold-cells.rst`). The rebuilt committed flow repeated its global
+(5,416 to about 2,900), but with them alone the repair at global route
+ends 45 ps short and its incremental reroute ends congested (GRT-0116), at
+3 threads and at 7 alike; they stay barred (`runs/pad-hold-cells.rst`). The rebuilt committed flow repeated its global
 route figure for figure. Every run this far leaves the base at the edge of
 what global routing carries in the frozen outline. The padded trial's
 detailed route was run to the end of round 1 as a measurement: 86,315
