@@ -36,26 +36,30 @@ The project's report after the incremental reroute reads -69.1 ps, TNS
 That global route was routed in detail at the router's full round count.
 Round 0 took 60 minutes at 14 threads and left 92,862 violations, half of
 them on M2 (`runs/route-detail-band.rst`). The run was stopped in round 1,
-since it could not end within the working session, so there is still no
-routed database of the current RTL and floorplan. The sign-off figures
-below that need one are still the first pass's. A trial with M2 and M3
+since it could not end within the working session, and left no database.
+A trial with M2 and M3
 held back in global route moved 40% of the M2 demand upward, but it
 overflowed M4 and M6.
 
 One site of cell padding in placement, tried against the router's M2 faults,
 took round 0 only from 92,862 to 86,315 violations with the same share on M2,
-and cost 5% of wire and 140 ps of setup after global route's reroute: the
-faults lie at the access points within each cell, not between neighbours.
-It is rejected. Freeing the HB delay cells for hold halves the hold cells
+and cost 5% of wire and 140 ps of setup after global route's reroute, so
+the faults do not come from abutting cells. It is rejected. Freeing the HB delay cells for hold halves the hold cells
 (5,416 to about 2,900), but with them alone the repair at global route
 ends 45 ps short and its incremental reroute ends congested (GRT-0116), at
-3 threads and at 7 alike; they stay barred (`runs/pad-hold-cells.rst`). The rebuilt committed flow repeated its global
-route figure for figure. Every run this far leaves the base at the edge of
+3 threads and at 7 alike; they stay barred (`runs/pad-hold-cells.rst`).
+The rebuilt committed flow repeated its global route figure for figure. Every run this far leaves the base at the edge of
 what global routing carries in the frozen outline. The padded trial's
 detailed route was run to the end of round 1 as a measurement: 86,315
 violations after round 0 (58 min) and 27,886 after round 1 (1 h 35 min), at
 12 threads. At that rate a full detailed route takes well over three hours,
-and does not fit in a working session beside the rest of the flow.
+and does not fit in a working session beside the rest of the flow. A map of
+the markers left after round 1 (`scripts/marker_map.py`,
+`runs/route-round1-markers.png`) puts 77.6% of them in the quarter of the
+die around the read band, densest where the west band meets the spine, and
+the layout picture shows the band full of cells from end to end: the next
+attempt is a taller band or a second one, judged by the marker map of
+round 0.
 
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
