@@ -133,7 +133,7 @@ Round 1 of run B took violations from 86,315 to 27,886 (-68%) in 1 h 35 min.
 The first pass's round 1 had reached 39,009 at 80%. The later rounds repair
 only around markers and run shorter, but at this rate the router alone needs
 well over three hours to converge, which with the 1 h 50 min from synthesis
-to global route does not fit in a working session.
+to global route does not fit in eight hours.
 
 What was not done: a detailed route of run C, and run A's round 1.
 

@@ -36,7 +36,7 @@ The project's report after the incremental reroute reads -69.1 ps, TNS
 That global route was routed in detail at the router's full round count.
 Round 0 took 60 minutes at 14 threads and left 92,862 violations, half of
 them on M2 (`runs/route-detail-band.rst`). The run was stopped in round 1,
-since it could not end within the working session, and left no database.
+since it could not end within the eight hours available, and left no database.
 A trial with M2 and M3
 held back in global route moved 40% of the M2 demand upward, but it
 overflowed M4 and M6.
@@ -53,7 +53,7 @@ what global routing carries in the frozen outline. The padded trial's
 detailed route was run to the end of round 1 as a measurement: 86,315
 violations after round 0 (58 min) and 27,886 after round 1 (1 h 35 min), at
 12 threads. At that rate a full detailed route takes well over three hours,
-and does not fit in a working session beside the rest of the flow. A map of
+and does not fit in eight hours beside the rest of the flow. A map of
 the markers left after round 1 (`scripts/marker_map.py`,
 `runs/route-round1-markers.png`) puts 77.6% of them in the quarter of the
 die around the read band, densest where the west band meets the spine, and
@@ -128,7 +128,7 @@ constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (round 0 leaves 92,862
-violations, half on M2; the route does not fit in a working session as it
+violations, half on M2; the route does not fit in eight hours as it
 stands); setup at global route (-69.1 ps after the reroute, TNS -7.0 ns) and
 the ECO stage's rerouting part, which has not run; 17% cell growth from the
 floorplan, against the aim of about 10%; hold in `func` and `shift` (met on
