@@ -118,7 +118,7 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the CI time (915 s at `896ede0`, within 20 minutes), the testbench,
+Closed: the CI time (962 s at `c182baf`, within 20 minutes), the testbench,
 mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
@@ -141,16 +141,18 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `896ede0` in
-915 s with `CI_CORES=8`, beside global route's timing repair of another
-run, within the 20-minute aim (1,200 s). That commit made the placement
+CI passed all 8 steps from a clean clone with an empty HOME at `c182baf` in
+962 s with `CI_CORES=14` on an otherwise idle machine (later commits change
+only documents and records), at `bbfc597` in 973 s and at `896ede0` in
+915 s with `CI_CORES=8` beside another run's global route, within the
+20-minute aim (1,200 s). That commit made the placement
 report (its congestion global route took 11.5 of placement's 21 minutes at
 7 threads) a stage of its own, `make place-report`, which the tree waits for
 and CI's `make place` does not. Before it every CI run missed the aim
-(1,908 s at `0959d82` on 14 cores). The steps took: the sign-off command's
-function checks 543 s and the flow through placement 669 s, side by side;
-the placed-database check 73 s, the early sign-off run 96 s and the
-floorplan check 72 s. The same run at `a50d9d0` failed only the floorplan
+(1,908 s at `0959d82` on 14 cores). At `c182baf` the flow through placement
+took 685 s beside the sign-off command's function checks, then the
+placed-database check 89 s, the early sign-off run 110 s and the floorplan
+check 73 s. The same run at `a50d9d0` failed only the floorplan
 check, on the fill of 52.54% against the 52% that sized the outline; that
 check now holds the frozen outline and reports the fill. The base's surviving mutants are
 two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
