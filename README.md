@@ -41,14 +41,16 @@ A trial with M2 and M3
 held back in global route moved 40% of the M2 demand upward, but it
 overflowed M4 and M6.
 
-One site of cell padding in placement, tried against the router's M2 faults,
+One site of cell padding in placement (trial `19b439f`, rejected in
+`80f21c6`), tried against the router's M2 faults,
 took round 0 only from 92,862 to 86,315 violations with the same share on M2,
 and cost 5% of wire and 140 ps of setup after global route's reroute, so
 the faults do not come from abutting cells. It is rejected. Freeing the HB delay cells for hold halves the hold cells
 (5,416 to about 2,900), but with them alone the repair at global route
 ends 45 ps short and its incremental reroute ends congested (GRT-0116), at
 3 threads and at 7 alike; they stay barred (`runs/pad-hold-cells.rst`).
-The rebuilt committed flow repeated its global route figure for figure. Every run this far leaves the base at the edge of
+The rebuilt committed flow (`dafd4f1`, `make grt NUM_CORES=7`) repeated its
+global route figure for figure. Every run this far leaves the base at the edge of
 what global routing carries in the frozen outline. The padded trial's
 detailed route was run to the end of round 1 as a measurement: 86,315
 violations after round 0 (58 min) and 27,886 after round 1 (1 h 35 min), at
@@ -63,8 +65,9 @@ round 0.
 
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
-the sign-off command's checks were run on it as a measurement
-(`runs/signoff-padded-trial.rst`): hold is met in both modes at SS and FF
+the sign-off command's checks were run on it as a measurement (`signoff run
+--only parasitics,slack,clocks,electrical,power,ir` on the route of trial
+`19b439f`, `runs/signoff-padded-trial.rst`): hold is met in both modes at SS and FF
 (worst +0.5 ps), where the first pass missed by 63.5 and 69.4 ps; static
 drop is 1.08% and 1.09%; the port registers' clock skew is 116.2 ps
 against 50 (first pass 118.1); setup misses by 359.8 ps at SS on the route's
@@ -100,18 +103,18 @@ testbench with run-length pages.
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `runs/signoff-padded-trial.rst` |
+| Setup at SS with OCV, `func` | no negative slack | padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
 | Hold, `func` | no negative slack | current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
-| Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `runs/signoff-padded-trial.rst`; `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
-| Clock port skew and slew | 50 ps at the ports, 60 ps of slew | current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `runs/signoff-padded-trial.rst`; sign-off run, `bd9d359` |
+| Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
+| Clock port skew and slew | 50 ps at the ports, 60 ps of slew | current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst` |
 | Global route overflow | none before detailed routing | 0 with the read band and sized scan flops after repair; 8 with M2 to M4 derated by 0.55, 0.45 and 0.30 (trial) | `make grt` on `64c4838` with the flow changes of `01a5a73`; scratch global route on its database; `runs/gate-skew.rst`, `runs/route-detail-band.rst` |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); with one site of cell padding (rejected) 86,315 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on the same working tree, the flow of `01a5a73` (`runs/route-detail-band.rst`); padding: `make route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1` on the trial of `19b439f` (`runs/pad-hold-cells.rst`); sign-off run, `bd9d359` |
+| Detailed routing | no violation | current RTL and floorplan: 92,862 router violations after round 0 (stopped in round 1, no database); with one site of cell padding (rejected) 86,315 after round 0 and 27,886 after round 1; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on the same working tree, the flow of `01a5a73` (`runs/route-detail-band.rst`); padding: `make route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1` on the trial of `19b439f` (`runs/pad-hold-cells.rst`); sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | as for hold above; sign-off run, `bd9d359` |
-| Power | measured | current RTL on the padded trial's route: 158.5 mW; first pass 162.0 mW, 121.9 mW of it in the SRAMs (estimates) | `runs/signoff-padded-trial.rst`; sign-off run, `bd9d359` |
+| Power | measured | current RTL on the padded trial's route: 158.5 mW; first pass 162.0 mW, 121.9 mW of it in the SRAMs (estimates) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `scripts/four_state.sh` at `e72bbec` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops, 1,734 cycles, on the routed database | `scripts/scan_flush.sh` on `6_final.odb`, `bd9d359` |
 
