@@ -62,8 +62,10 @@ LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(DETAIL_S
 
 empty :=
 space := $(empty) $(empty)
+# Comment and blank lines of the config are left out, so that a stage reruns only when a setting
+# changes.
 pattern = ^export ($(subst $(space),|,$(strip $(1)))) 
-config_lines = sed -e :a -e '/\\$$/N; s/\\\n//; ta' $(CONFIG) | grep -E $(2) '$(call pattern,$(1))' || true
+config_lines = sed -e :a -e '/\\$$/N; s/\\\n//; ta' $(CONFIG) | grep -v -E '^[[:space:]]*(\#|$$)' | grep -E $(2) '$(call pattern,$(1))' || true
 
 # stage, previous stage, input files, config lines, result, flow targets, and 'layout' for the
 # stages that take the layout's cell list (which then goes into the stamp)
