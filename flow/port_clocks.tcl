@@ -1,24 +1,4 @@
-# Port registers' clocks near the mean register arrival.
-#
-# NOT SOURCED BY THE FLOW. Tried on the committed flow's tree and not adopted: moving one group of
-# registers moved its neighbours, and the port registers ended farther from the mean than they
-# began (runs/port-clocks.rst). Kept as the record of that attempt.
-#
-# The specification's port budgets count from the mean clock arrival at the registers, and sign-off
-# holds every register on a port path within 50 ps of that mean (at every corner). The tree builder
-# balances only coarsely: on the padded trial's route 37 of 1,286 port registers of clk lay over,
-# the farthest 116 ps late (runs/signoff-padded-trial.rst), and every late input register also
-# takes hold buffers on its port path. Here, after the tree, each port register of clk that lies
-# more than port_clock_bound from the mean at the slow corner gets a clock buffer of its own:
-#   - a late register is moved to a buffer that taps a net higher up its own branch, never above
-#     the branch's last clock gate, so that a gated register stays gated;
-#   - an early register is moved to a buffer on its own leaf net, which adds the buffer's delay.
-# Registers of one leaf net that move the same way share the buffer. Then, in measured rounds,
-# a buffer whose registers are still late taps one net higher, and one whose registers are still
-# early gets a second buffer in front of it. The arrivals are the flow's estimate from placement;
-# the bound leaves room for the routed figures.
-#
-# Expects propagated clocks and the clock wire setting of post_cts.tcl.
+# not sourced by the flow: tried after the tree and not adopted (runs/port-clocks.rst)
 
 set port_clock_bound 25.0
 set port_clock_rounds 5
