@@ -130,7 +130,7 @@ threads, ``route-detail-band.rst``) and the padded trial's (B, 12 threads,
      - Peak memory
    * - A
      - 92,862
-     - 40,054
+     - 39,991
      - 23,638
      - 1,409,391
      - 59 min 55 s
