@@ -314,6 +314,42 @@ this folder gives the details.
      - 27,886 router violations left
      - not run
      - port skew 116.2 ps; 905 slew misses at SS; drop 1.08/1.09%; 158.5 mW
+   * - Port-register clocks after the tree (``port-clocks.rst``)
+     - ``efefbab``, scratch session on run A's tree
+     - clock tree (script after the SRAM taps)
+     -
+     -
+     -
+     -
+     -
+     - 193 clock devices, 43 taken out; 255 of 3,097 port registers over 25 ps (742 before), worst 86.3 ps (55.8 before); not adopted
+   * - Derates 0.55, 0.45, 0.20 on M2 to M4, M5 to M7 0.10 and 0.05 (``route-layers.rst``, E1)
+     - ``9a6784d`` with the derates, run A's tree
+     - global route, 8 threads, stopped (GRT-0116)
+     -
+     -
+     -
+     - 1 (M6) after 30 extra rounds
+     - not run
+     - wire 1,725,605 um
+   * - Derates 0.50, 0.45, 0.15 (``route-layers.rst``, E1b)
+     - ``9a6784d`` with the derates, run A's tree
+     - global route, 4 threads; stopped after ``repair_design`` (GRT-0116)
+     -
+     -
+     -
+     - 0 at first, 3 after the reroute
+     - not run
+     - wire 1,675,517 um
+   * - Derates 0.55, 0.45, 0.15, 0.05, 0, 0 (``route-layers.rst``, E1c)
+     - ``9a6784d`` with the derates of ``4a6547c``, run A's tree
+     - global route with repair (61 min, 4 threads); detailed route at 12 threads
+     - -107.5 (-147.4 before repair, -3.1 at its end)
+     - -9,587
+     - -14.4
+     - 0
+     - round 0: 63,562 violations (56 min 47 s, 40.0 GB)
+     - wire 1,588,408 um at global route; adopted
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
