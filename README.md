@@ -35,33 +35,36 @@ The project's report after the incremental reroute reads -69.1 ps, TNS
 
 That global route was routed in detail at the router's full round count.
 Round 0 took 60 minutes at 14 threads and left 92,862 violations, half of
-them on M2 (`runs/route-detail-band.rst`). The run was stopped in round 1,
-since it could not end within the eight hours available, and left no database.
-A trial with M2 and M3
-held back in global route moved 40% of the M2 demand upward, but it
-overflowed M4 and M6.
+them on M2 (`runs/route-detail-band.rst`). One site of cell padding in
+placement (trial `19b439f`, rejected in `80f21c6`) took round 0 only to
+86,315 with the same share on M2, for 5% more wire, so the faults do not
+come from abutting cells. Freeing the HB delay cells for hold halves the hold
+cells (5,416 to about 2,900), but the repair at global route then ends 45 ps
+short and its reroute congests (GRT-0116); they stay barred
+(`runs/pad-hold-cells.rst`).
 
-One site of cell padding in placement (trial `19b439f`, rejected in
-`80f21c6`), tried against the router's M2 faults,
-took round 0 only from 92,862 to 86,315 violations with the same share on M2,
-and cost 5% of wire and 140 ps of setup after global route's reroute, so
-the faults do not come from abutting cells. It is rejected. Freeing the HB delay cells for hold halves the hold cells
-(5,416 to about 2,900), but with them alone the repair at global route
-ends 45 ps short and its incremental reroute ends congested (GRT-0116), at
-3 threads and at 7 alike; they stay barred (`runs/pad-hold-cells.rst`).
-The rebuilt committed flow (`dafd4f1`, `make grt NUM_CORES=7`) repeated its
-global route figure for figure. Every run this far leaves the base at the edge of
-what global routing carries in the frozen outline. The padded trial's
-detailed route was run to the end of round 1 as a measurement: 86,315
-violations after round 0 (58 min) and 27,886 after round 1 (1 h 35 min), at
-12 threads. At that rate a full detailed route takes well over three hours,
-and does not fit in eight hours beside the rest of the flow. A map of
-the markers left after round 1 (`scripts/marker_map.py`,
-`runs/route-round1-markers.png`) puts 77.6% of them in the quarter of the
-die around the read band, densest where the west band meets the spine, and
-the layout picture shows the band full of cells from end to end: the next
-attempt is a taller band or a second one, judged by the marker map of
-round 0.
+The cause found is global route's capacity on M2 and M3. At the platform's
+derate of 0.25 it sees no overflow there, while the detailed router also
+needs those tracks to reach every cell pin. Global route now holds M2 and M3
+back by 0.55 and 0.45 and leaves M6 and M7 whole (`4a6547c`,
+`runs/route-layers.rst`). On the committed tree this moves 38% of the M2
+demand upward, shortens the wire by 2.6% and passes repair with no overflow
+(two other derate sets stopped on GRT-0116). Setup after the last reroute is
+-107.5 ps (TNS -9.6 ns, hold -14.4 ps), against -69.1 ps before. The
+detailed route of that global route (run E1c, 12 threads) left 63,562
+violations after round 0 (56 min 47 s) and 15,969 after round 1 (1 h 32 min),
+against 92,862 and, with padding, 27,886. It was stopped in round 2, because
+the route could not end and be signed off within the eight hours available,
+so no fully routed database exists yet. At about an hour and a half a round
+for the first two, a full route takes three hours or more, and the whole
+`make signoff` does not yet fit in one eight-hour run.
+
+A fifth attempt at the clock plan gave the port registers clock buffers or
+gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
+the tree delayed whole subtrees, and the worst port register ended 86.3 ps
+from the mean against 55.8 ps before, so it is not adopted. The same record
+breaks the hold cells down: 1,460 of 5,416 sit on scan-chain SI hops and
+1,297 behind input ports.
 
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
