@@ -80,7 +80,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place place-report cts grt route eco final gds final-source frozen-pins check-floorplan utilization slvt-share pin-table \
-	scan-flush four-state clock-skew views signoff signoff-revision clean
+	scan-flush four-state clock-skew views signoff signoff-revision mutant-proofs clean
 
 final-source:
 	sh eco/final/apply.sh $(SOURCE)
@@ -181,6 +181,22 @@ signoff-revision: final
 
 four-state: $(SOURCE_READY)
 	sh scripts/four_state.sh $(SOURCE)/rtl $(WORK_HOME)/four_state
+
+# Equivalence proofs of the surviving mutants, each miter also run on a deliberate fault that it must catch
+MUTANT_PROOFS = result_queue_miter:entry_gate_reset_stuck result_queue_input_miter:lane1_data_when_idle \
+	result_queue_input_miter:lane4_data_when_idle search_miter:job_gate_reset_stuck search_miter:pick_reset_lost
+PROOF_FAULTS = result_queue_miter:entry_gate_always_open result_queue_input_miter:data_differs_when_valid \
+	search_miter:job_gate_always_open
+mutant-proofs:
+	@status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		sh formal/prove.sh $${proof%%:*} $${proof#*:} build/formal/$${proof%%:*}-$${proof#*:} || status=1; \
+	done; \
+	for fault in $(PROOF_FAULTS); do \
+		sh formal/prove.sh $${fault%%:*} $${fault#*:} build/formal/$${fault%%:*}-$${fault#*:}; \
+		if [ $$? -ne 1 ]; then echo "proof: $$fault was not caught"; status=1; fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)

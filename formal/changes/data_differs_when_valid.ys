@@ -1,0 +1,1 @@
+# defines: -DLANE=1 -DDATA_DIFFERS_WHEN_VALID

@@ -1,0 +1,1 @@
+# defines: -DLANE=1

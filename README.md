@@ -163,9 +163,12 @@ check, on the fill of 52.54% against the 52% that sized the outline; that
 check now holds the frozen outline and reports the fill. The base's surviving mutants are
 two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
 `ready_q` stuck at 1, a crossbar return select's reset value and a bank's
-`read_done_q` stuck at 1. By reading the RTL, none of them changes a port:
-the gates load registers that are written before they are read, and the
-others act only before a valid search or page. No proof decided them.
+`read_done_q` stuck at 1. By reading the RTL, none of them changes a port,
+since each changes only registers that are written before they are read, so
+no directed test can kill them. Equivalence proofs
+(`make mutant-proofs`, `runs/mutants.rst`) cover both clock gates and the
+crossbar select. The loader's and the bank's survivors rest on page loads and
+searches never meeting in one bank, and have no proof.
 
 No single run has gone from a clean checkout to GDS. The stages that built
 the first pass took about 4 h 30 min in all, most of it in global routing
@@ -202,6 +205,9 @@ sign-off command, the reference model's tests, the flow through global
 placement with a check of the placed database, the early sign-off run on
 that database, and the floorplan and scan check.
 
+`make mutant-proofs` runs the equivalence proofs of the surviving mutants
+(about 20 minutes on one core) outside CI.
+
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make
 place-report` (placement timing, congestion estimate, M6 crossings and
@@ -236,6 +242,7 @@ location, from the floorplan.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the floorplan, pin, power grid, scan and clock tree scripts |
 | `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check, scan flush, four-state run, clock skew, views) |
+| `formal/` | Equivalence proofs of the surviving mutants, run by `make mutant-proofs` |
 | `signoff/` | The sign-off configuration, the specification's limits and the open items |
 | `doc/` | Specification, interface, integration notes and the design review |
 | `designs/` | The final revision's design file for the sign-off command, naming the patched copy that make writes |
