@@ -164,6 +164,12 @@ Round 0 falls by 32%, and the M2 share from a half to 37%. M4 now holds
 as many violations as M3. The round still takes an hour at 12 threads,
 because its time goes to the crowded windows, which remain.
 
+Round 1 took 1 h 32 min 39 s (peak 44.7 GB) and left 15,969 violations,
+against 27,886 after round 1 of the padded trial. The run was stopped at 80%
+of round 2 (13,541 violations, 1 h 5 min into the round), so that no run
+was left going at the end of the eight hours; a stopped router leaves no
+database.
+
 Decision
 --------
 

@@ -53,7 +53,7 @@ demand upward, shortens the wire by 2.6% and passes repair with no overflow
 -107.5 ps (TNS -9.6 ns, hold -14.4 ps), against -69.1 ps before. The
 detailed route of that global route (run E1c, 12 threads) left 63,562
 violations after round 0 (56 min 47 s) and 15,969 after round 1 (1 h 32 min),
-against 92,862 and, with padding, 27,886. It was stopped in round 2, because
+against 92,862 and, with padding, 27,886. It was stopped at 80% of round 2 (13,541 violations), because
 the route could not end and be signed off within the eight hours available,
 so no fully routed database exists yet. At about an hour and a half a round
 for the first two, a full route takes three hours or more, and the whole
