@@ -86,7 +86,9 @@ deliberate fault, and each found it:
 
 ``make mutant-proofs`` runs all of them and fails unless every proof holds
 and every fault is caught. The proofs above were run one by one with
-``formal/prove.sh``, and the target itself was not run to its end.
+``formal/prove.sh``, and the target itself was not run to its end: one run
+of it at ``350d354`` proved the first (``entry_gate_reset_stuck``, 23.4 s)
+and was stopped in the second, beside a detailed route.
 
 The first form of the harness kept both clock phases (``clk2fflogic``). It
 proved survivor 10 in 587 s, but the search miter stayed undecided after
