@@ -170,6 +170,11 @@ of round 2 (13,541 violations, 1 h 5 min into the round), so that no run
 was left going at the end of the eight hours; a stopped router leaves no
 database.
 
+``route-global-layers.png`` is E1c's global route as routed in detail
+(written by ``flow/route_report.tcl``; cells in blue, flip-flops darker,
+clock cells red, SRAMs grey). The placement is run A's, so the north half of
+the spine and the band stay the densest regions.
+
 Decision
 --------
 
