@@ -147,9 +147,10 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `c182baf` in
-962 s with `CI_CORES=14` on an otherwise idle machine (later commits change
-only documents and records), at `bbfc597` in 973 s and at `896ede0` in
+CI passed all 8 steps from a clean clone with an empty HOME at `5a31354` in
+1,015 s with `CI_CORES=14` on an otherwise idle machine (later commits change
+only documents, records and a picture). It passed before at `c182baf` in
+962 s, at `bbfc597` in 973 s and at `896ede0` in
 915 s with `CI_CORES=8` beside another run's global route, within the
 20-minute aim (1,200 s). That commit made the placement
 report (its congestion global route took 11.5 of placement's 21 minutes at
