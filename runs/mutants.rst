@@ -85,10 +85,13 @@ deliberate fault, and each found it:
      - counterexample in frame 3
 
 ``make mutant-proofs`` runs all of them and fails unless every proof holds
-and every fault is caught. The proofs above were run one by one with
-``formal/prove.sh``, and the target itself was not run to its end: one run
-of it at ``350d354`` proved the first (``entry_gate_reset_stuck``, 23.4 s)
-and was stopped in the second, beside a detailed route.
+and every fault is caught. It was run to its end once, at ``b5b63f7`` on one
+core beside two global-route runs, and passed in 26 min 20 s: the five
+proofs held (PDR invariants of 3,145, 12,631, 11,561, 5,111 and 2,661
+clauses, in the order of the first table) and the three faults gave
+counterexamples in frames 25, 3 and 12. An earlier run of it at
+``350d354`` proved the first (``entry_gate_reset_stuck``, 23.4 s) and was
+stopped in the second, beside a detailed route.
 
 The first form of the harness kept both clock phases (``clk2fflogic``). It
 proved survivor 10 in 587 s, but the search miter stayed undecided after

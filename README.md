@@ -99,7 +99,7 @@ testbench with run-length pages.
 | Testbench | every run passes | 10 of 10 runs pass on the base and on the final | `signoff run --only design,bench` at `91670dd` |
 | Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359` (not run since the reset change) |
 | Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` (not run since the reset change) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 29 of 30, 19 of 20 | base: CI at `2ae09a1` and `6a71c7f`; final: `signoff run -D revision=final --only design,bench,mutants` on the testbench of `6a26268` (`runs/final-revision.rst`); three of the base's five survivors proved equivalent at the ports, two without proof (`formal/`, `runs/mutants.rst`, proofs run one by one at `350d354`) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 29 of 30, 19 of 20 | base: CI at `2ae09a1` and `6a71c7f`; final: `signoff run -D revision=final --only design,bench,mutants` on the testbench of `6a26268` (`runs/final-revision.rst`); three of the base's five survivors proved equivalent at the ports, two without proof (`formal/`, `runs/mutants.rst`, proofs run one by one at `350d354`; `make mutant-proofs` passed at `b5b63f7` in 26 min 20 s) |
 | Coverage | 90% of lines and branches | base 99.7% of lines, 99.5% of branches; final 99.75% of lines, 99.63% of branches | base: CI at `6a71c7f`; final: `signoff run -D revision=final --only coverage` on the RTL of `91670dd`, before the rate test |
 | Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
 | SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
@@ -207,7 +207,7 @@ placement with a check of the placed database, the early sign-off run on
 that database, and the floorplan and scan check.
 
 `make mutant-proofs` runs the equivalence proofs of the surviving mutants
-(about 20 minutes on one core) outside CI.
+outside CI (26 min 20 s on one core at `b5b63f7`, where it passed).
 
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make
