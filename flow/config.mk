@@ -62,6 +62,8 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # clock gates are macro sinks to the tree builder, and 40 um clusters keep a leaf buffer near its gates
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -macro_clustering_max_diameter 40
+# CTS_DIRECT_GATE_SINKS (flow/pre_cts.tcl) is left unset: at 15 it took 2,323 clock cells out, but
+# global route's repair stalled on a gate enable (runs/cts-lean.rst).
 
 # routing
 export MIN_ROUTING_LAYER = M2

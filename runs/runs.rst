@@ -350,6 +350,24 @@ this folder gives the details.
      - 0
      - round 0: 63,562 violations (56 min 47 s, 40.0 GB)
      - wire 1,588,408 um at global route; adopted
+   * - Gated nets of at most 15 registers left to their gate (``cts-lean.rst``, XA)
+     - ``b5b63f7`` with ``CTS_DIRECT_GATE_SINKS = 15``, committed placement
+     - global route, 7 threads; stopped in setup repair (not converging)
+     - -151.0 at the start of repair, best -107.7 after 2,970 iterations
+     - -16,329 at the start of repair
+     -
+     - 0 after 14 extra rounds
+     - not run
+     - 2,323 fewer clock cells (4,320), 91,875 cells after the tree; wire 1,573,189 um; left off
+   * - ``PLACE_DENSITY`` 0.60 (``place-density.rst``, XB)
+     - ``b5b63f7`` with the density, committed floorplan
+     - global route, 7 threads; stopped in setup repair
+     - -56.8 after the tree's repair
+     - -274 after the tree's repair
+     -
+     - 0 after 17 extra rounds
+     - not run
+     - 6,097 hold buffers (5,416); wire 1,647,679 um (+3.7%); rejected
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
