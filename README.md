@@ -66,6 +66,21 @@ from the mean against 55.8 ps before, so it is not adopted. The same record
 breaks the hold cells down: 1,460 of 5,416 sit on scan-chain SI hops and
 1,297 behind input ports.
 
+Two more attempts to make the route lighter were measured to global route
+at `b5b63f7`, 7 threads each, and neither is adopted. Leaving gated nets of
+at most 15 registers to their gate (`CTS_DIRECT_GATE_SINKS`, kept in
+`flow/pre_cts.tcl` and left unset; `runs/cts-lean.rst`) took 2,323 of the
+6,643 clock cells out (the tree builder gives every gated net an H-tree,
+three BUFx12f for as few as three registers) with the tree's spread about
+unchanged, but it brought the other gates' clock pins 30 ps earlier and the
+setup repair at global route stalled at -107.7 ps on a gate enable; it was
+stopped. A placement density of 0.60 instead of 0.65
+(`runs/place-density.rst`) lengthened the wire by 3.7%, raised the demand
+on M2 and M3, added 681 hold buffers and left the tree's repair 56.8 ps
+short; it was stopped at global route. Neither changes the cell count by
+more than a few percent, so the detailed route stays at about an hour and a
+half a round.
+
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
 the sign-off command's checks were run on it as a measurement (`signoff run
