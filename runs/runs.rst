@@ -368,6 +368,15 @@ this folder gives the details.
      - 0 after 17 extra rounds
      - not run
      - 6,097 hold buffers (5,416); wire 1,647,679 um (+3.7%); rejected
+   * - Detailed route continued from a saved route (``route-resume.rst``)
+     - ``55d419b``, run B's route after rounds 0 and 1
+     - detailed route, 12 threads; stopped at 30% of round 0
+     -
+     -
+     -
+     -
+     - 10,553 violations at 30% of round 0 (a fresh round 0: 20,687)
+     - round 0 three times slower than fresh (18 min 56 s to 30%), 40.6 GB; a route stays one stage
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

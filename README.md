@@ -79,7 +79,10 @@ stopped. A placement density of 0.60 instead of 0.65
 on M2 and M3, added 681 hold buffers and left the tree's repair 56.8 ps
 short; it was stopped at global route. Neither changes the cell count by
 more than a few percent, so the detailed route stays at about an hour and a
-half a round.
+half a round. Nor can the route be split into two runs: a `detailed_route`
+on a database saved after two rounds began round 0 again over the whole die,
+three times slower than a fresh one and with 12 GB more memory
+(`runs/route-resume.rst`, stopped at 30% of round 0).
 
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
