@@ -142,7 +142,7 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the CI time (962 s at `c182baf`, within 20 minutes), the testbench,
+Closed: the CI time (1,082 s at `55d419b`, within 20 minutes), the testbench,
 mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
@@ -151,13 +151,17 @@ macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
-floorplan, in particular a full detailed route (round 0 leaves 92,862
-violations, half on M2; the route does not fit in eight hours as it
-stands); setup at global route (-69.1 ps after the reroute, TNS -7.0 ns) and
+floorplan, in particular a full detailed route (with the adopted derates
+round 0 leaves 63,562 violations and round 1 15,969, at about an hour and a
+half a round, so the route does not fit in one eight-hour run with the rest
+of the flow, and a route continued from a saved database is slower still);
+setup at global route (-107.5 ps after the reroute, TNS -9.6 ns) and
 the ECO stage's rerouting part, which has not run; 17% cell growth from the
-floorplan, against the aim of about 10%; hold in `func` and `shift` (met on
+floorplan, against the aim of about 10% (a tree without branches on small
+gated nets and a lower placement density each changed it by a few percent
+and cost setup); hold in `func` and `shift` (met on
 the padded trial's two-round route, a measurement); the
-clock tree, where four rebuilds missed the plan; 5,416 hold buffers at the
+clock tree, where five attempts missed the plan; 5,416 hold buffers at the
 tree with the read band against 3,099 without, whose cause is not found
 (freeing the HB delay cells halves them; not adopted yet); the
 M6 crossings, 15% above the plan's budget; run-length pages whose pairs
