@@ -55,3 +55,10 @@ raised the demand on every layer, M2 and M3 included, added 681 hold
 buffers, and put the tree's repair 56.8 ps short. The run was stopped in
 ``repair_timing`` at global route; no global-route database was written and
 no detailed route was run. ``PLACE_DENSITY`` stays at 0.65.
+
+``place-density-060.png`` is XB's placement as ``make place-report`` draws it
+(``flow/layout_image.py``: flip-flops dark blue, other cells light blue,
+clock cells red, SRAMs grey, pins orange). Against the committed placement
+(``place.png``) the spine north is thinner, while the lanes' logic reaches
+further along the read band and into the bank channels, which is where the
+longer wire and the extra M6 crossings come from.

@@ -82,7 +82,7 @@ more than a few percent, so the detailed route stays at about an hour and a
 half a round. Nor can the route be split into two runs: a `detailed_route`
 on a database saved after two rounds began round 0 again over the whole die,
 three times slower than a fresh one and with 12 GB more memory
-(`runs/route-resume.rst`, stopped at 30% of round 0).
+(`runs/route-resume.rst`, at `55d419b`, stopped at 30% of round 0).
 
 That two-round route is the first routed database of the current RTL. It
 is no sign-off candidate (routing unfinished, padding rejected), but six of
@@ -153,13 +153,15 @@ constraint checks and the scan flush.
 Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (with the adopted derates
 round 0 leaves 63,562 violations and round 1 15,969, at about an hour and a
-half a round, so the route does not fit in one eight-hour run with the rest
-of the flow, and a route continued from a saved database is slower still);
-setup at global route (-107.5 ps after the reroute, TNS -9.6 ns) and
+half a round, run E1c, `runs/route-layers.rst`, so the route does not fit in
+one eight-hour run with the rest of the flow, and a route continued from a
+saved database is slower still, `runs/route-resume.rst` at `55d419b`);
+setup at global route (-107.5 ps after the reroute, TNS -9.6 ns, run E1c) and
 the ECO stage's rerouting part, which has not run; 17% cell growth from the
 floorplan, against the aim of about 10% (a tree without branches on small
 gated nets and a lower placement density each changed it by a few percent
-and cost setup); hold in `func` and `shift` (met on
+and cost setup, runs XA and XB at `b5b63f7`, `runs/cts-lean.rst`,
+`runs/place-density.rst`); hold in `func` and `shift` (met on
 the padded trial's two-round route, a measurement); the
 clock tree, where five attempts missed the plan; 5,416 hold buffers at the
 tree with the read band against 3,099 without, whose cause is not found
