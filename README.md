@@ -128,7 +128,7 @@ testbench with run-length pages.
 | Hold, `func` | no negative slack | current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
-| Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | 415.3 to 559.2 ps at SS over 23,877 register pins, 110.8 ps from the 1st to the 99th percentile (placement estimate); four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
+| Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole; -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
 | Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, stopped in round 2 (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
@@ -157,8 +157,8 @@ half a round, run E1c, `runs/route-layers.rst`, so the route does not fit in
 one eight-hour run with the rest of the flow, and a route continued from a
 saved database is slower still, `runs/route-resume.rst` at `55d419b`);
 setup at global route (-107.5 ps after the reroute, TNS -9.6 ns, run E1c) and
-the ECO stage's rerouting part, which has not run; 17% cell growth from the
-floorplan, against the aim of about 10% (a tree without branches on small
+the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
+route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
 gated nets and a lower placement density each changed it by a few percent
 and cost setup, runs XA and XB at `b5b63f7`, `runs/cts-lean.rst`,
 `runs/place-density.rst`); hold in `func` and `shift` (met on
