@@ -142,7 +142,7 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the CI time (1,082 s at `55d419b`, within 20 minutes), the testbench,
+Closed: the CI time (961 s at `5edaa7c`, within 20 minutes), the testbench,
 mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
@@ -171,12 +171,12 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `55d419b` in
-1,082 s with `CI_CORES=14` on an otherwise idle machine (later commits change
-only documents and records); the sign-off command's function checks took
-469 s, the flow through placement 772 s beside them, the placed-database
-check 98 s, the early sign-off run 125 s and the floorplan check 84 s. It
-passed before at `5a31354` in 1,015 s, at `c182baf` in
+CI passed all 8 steps from a clean clone with an empty HOME at `5edaa7c` in
+961 s with `CI_CORES=14` on an otherwise idle machine (later commits change
+only the README). It passed at `55d419b` in 1,082 s, where the sign-off
+command's function checks took 469 s, the flow through placement 772 s beside
+them, the placed-database check 98 s, the early sign-off run 125 s and the
+floorplan check 84 s; before that at `5a31354` in 1,015 s, at `c182baf` in
 962 s, at `bbfc597` in 973 s and at `896ede0` in
 915 s with `CI_CORES=8` beside another run's global route, within the
 20-minute aim (1,200 s). That commit made the placement
