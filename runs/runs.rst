@@ -377,6 +377,15 @@ this folder gives the details.
      -
      - 10,553 violations at 30% of round 0 (a fresh round 0: 20,687)
      - round 0 three times slower than fresh (18 min 56 s to 30%), 40.6 GB; a route stays one stage
+   * - Detailed route of E1c's global route (``route-full.rst``)
+     - ``5ec7d5d``, run E1c's stage cache
+     - detailed route, 14 threads; stopped at 90% of round 6 after 5 h 35 min
+     -
+     -
+     -
+     -
+     - 63,562, 15,969, 14,451, 2,052, 797 and 458 after rounds 0 to 5; 377 at 90% of round 6
+     - rounds 0 to 2 took 3 h 44 min (14 threads no faster than 12), 45.6 GB peak; no database
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -59,6 +59,17 @@ so no fully routed database exists yet. At about an hour and a half a round
 for the first two, a full route takes three hours or more, and the whole
 `make signoff` does not yet fit in one eight-hour run.
 
+The same global route was then routed again as the only job of a session
+(`runs/route-full.rst`, at `5ec7d5d`, 14 threads). Rounds 0 and 1 gave
+E1c's counts in the same time (14 threads are no faster than 12 here),
+round 2 left 14,451, and from round 3 on the route converges: 2,052, 797
+and 458 after rounds 3 to 5 (54, 25 and 16 minutes), and 377 at 90% of
+round 6, where it was stopped after 5 h 35 min so that the session could
+end with no run going. There is still no routed database, but the route
+of this global route takes about six hours and ends, so it can run as the
+first and only job of a session, with the ECO, final and sign-off stages
+from the cached route in the next one.
+
 A fifth attempt at the clock plan gave the port registers clock buffers or
 gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
 the tree delayed whole subtrees, and the worst port register ended 86.3 ps
@@ -131,7 +142,7 @@ testbench with run-length pages.
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole; -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, stopped in round 2 (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
+| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | as for hold above; sign-off run, `bd9d359` |
@@ -152,10 +163,11 @@ constraint checks and the scan flush.
 
 Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (with the adopted derates
-round 0 leaves 63,562 violations and round 1 15,969, at about an hour and a
-half a round, run E1c, `runs/route-layers.rst`, so the route does not fit in
-one eight-hour run with the rest of the flow, and a route continued from a
-saved database is slower still, `runs/route-resume.rst` at `55d419b`);
+it converges from round 3 on and was at 377 violations at 90% of round 6
+after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
+fit in one eight-hour run with the rest of the flow, and a route continued
+from a saved database is slower still, `runs/route-resume.rst` at
+`55d419b`);
 setup at global route (-107.5 ps after the reroute, TNS -9.6 ns, run E1c) and
 the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
 route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
@@ -173,7 +185,8 @@ release.
 
 CI passed all 8 steps from a clean clone with an empty HOME at `5edaa7c` in
 961 s with `CI_CORES=14` on an otherwise idle machine (later commits change
-only the README). It passed at `55d419b` in 1,082 s, where the sign-off
+only the README, the run records in `runs/` and `signoff/pending`; CI was not
+run after them). It passed at `55d419b` in 1,082 s, where the sign-off
 command's function checks took 469 s, the flow through placement 772 s beside
 them, the placed-database check 98 s, the early sign-off run 125 s and the
 floorplan check 84 s; before that at `5a31354` in 1,015 s, at `c182baf` in
