@@ -153,7 +153,7 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the CI time (961 s at `5edaa7c`, within 20 minutes), the testbench,
+Closed: the CI time (963 s at `548a62f`, within 20 minutes), the testbench,
 mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
@@ -183,10 +183,9 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `5edaa7c` in
-961 s with `CI_CORES=14` on an otherwise idle machine (later commits change
-only the README, the run records in `runs/` and `signoff/pending`; CI was not
-run after them). It passed at `55d419b` in 1,082 s, where the sign-off
+CI passed all 8 steps from a clean clone with an empty HOME at `548a62f` in
+963 s with `CI_CORES=14` on an otherwise idle machine (later commits change
+only the README), and at `5edaa7c` in 961 s. It passed at `55d419b` in 1,082 s, where the sign-off
 command's function checks took 469 s, the flow through placement 772 s beside
 them, the placed-database check 98 s, the early sign-off run 125 s and the
 floorplan check 84 s; before that at `5a31354` in 1,015 s, at `c182baf` in
