@@ -386,6 +386,24 @@ this folder gives the details.
      -
      - 63,562, 15,969, 14,451, 2,052, 797 and 458 after rounds 0 to 5; 377 at 90% of round 6
      - rounds 0 to 2 took 3 h 44 min (14 threads no faster than 12), 45.6 GB peak; no database
+   * - Final revision to global route (``final-global-route.rst``)
+     - ``d0f5868``, a scratch build with the base's pin script
+     - global route with repair (1 h 3 min, 7 threads)
+     - -104.6 (-44.6 after placement)
+     - -3,145
+     - +2.0
+     - 0
+     - not run
+     - 99,801 cells (+4.4% on the base), wire 1,635,679 um (+3.0%), M6 crossings 1,679 on the innermost west column
+   * - Base rebuilt from a clean checkout on a new machine (``final-global-route.rst``)
+     - ``d0f5868``
+     - global route with repair (1 h 29 min from synthesis, 7 threads)
+     - -107.5
+     - -9,587
+     - -14.4
+     - 0
+     - not run
+     - E1c's figures repeated exactly (5,416 hold buffers, 95,559 cells, 1,588,408 um)
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

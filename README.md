@@ -183,7 +183,9 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `548a62f` in
+CI passed all 8 steps from a clean clone with an empty HOME at `d0f5868` in
+979 s with `CI_CORES=7` on a newly installed machine, beside the flow's
+rebuild from a clean checkout at 7 threads, and at `548a62f` in
 963 s with `CI_CORES=14` on an otherwise idle machine (later commits change
 only the README), and at `5edaa7c` in 961 s. It passed at `55d419b` in 1,082 s, where the sign-off
 command's function checks took 469 s, the flow through placement 772 s beside
@@ -281,7 +283,7 @@ location, from the floorplan.
 | `model/` | The Python reference model and its tests |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the floorplan, pin, power grid, scan and clock tree scripts |
-| `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check, scan flush, four-state run, clock skew, views) |
+| `scripts/` | The project's own measurements (utilization, SLVT share, floorplan and scan check, scan flush, four-state run, clock skew, cell area by region, views) |
 | `formal/` | Equivalence proofs of the surviving mutants, run by `make mutant-proofs` |
 | `signoff/` | The sign-off configuration, the specification's limits and the open items |
 | `doc/` | Specification, interface, integration notes and the design review |
