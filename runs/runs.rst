@@ -404,6 +404,15 @@ this folder gives the details.
      - 0
      - not run
      - E1c's figures repeated exactly (5,416 hold buffers, 95,559 cells, 1,588,408 um)
+   * - Two rounds of detailed route on the adopted flow (``route-two-rounds.rst``)
+     - ``d0f5868``, the rebuilt stage cache
+     - detailed route rounds 0 and 1 (12 threads), ECO extraction, GDS; ``signoff run --only`` six checks
+     - -196.6 (sign-off, SS)
+     - -42,580
+     - -0.6 (SS), -7.2 (FF)
+     - 0 (global route)
+     - 63,562 and 15,969 router violations (E1c's)
+     - 539 slew misses at SS; port-register skew 65.8 ps; IR 1.58%, 1.14%; 158.06 mW
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -70,6 +70,23 @@ of this global route takes about six hours and ends, so it can run as the
 first and only job of a session, with the ECO, final and sign-off stages
 from the cached route in the next one.
 
+On a newly installed machine, with every cache gone, the base was rebuilt
+from a clean checkout to global route in 1 h 29 min at 7 threads and
+repeated run E1c's figures exactly (`runs/final-global-route.rst`, at
+`d0f5868`). The final revision, taken to global route beside it in a
+scratch build with the base's pin script, passes with no overflow at
+-104.6 ps (TNS -3.1 ns, hold met), with 4.4% more cells and 3.0% more wire
+than the base, so its detailed route will take at least the base's six
+hours. The base's global route was then routed for two rounds only, as a
+measurement (`runs/route-two-rounds.rst`): the counts were E1c's again, and
+the router kept 11.6 of its 12 threads busy through round 1, so a round is
+bound by the routing work in its windows, not by its slowest windows. Six
+of the sign-off command's checks on that two-round route read setup
+-196.6 ps at SS on a lane's key-to-context path (606 endpoints; the padded
+trial read -359.8 ps), hold within 7.2 ps of met, 539 slew misses at SS,
+port-register skew 65.8 ps against 50 (116.2 ps on the padded trial), and
+a static drop of 1.58% and 1.14%.
+
 A fifth attempt at the clock plan gave the port registers clock buffers or
 gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
 the tree delayed whole subtrees, and the worst port register ended 86.3 ps
@@ -135,18 +152,18 @@ testbench with run-length pages.
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
-| Hold, `func` | no negative slack | current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
+| Setup at SS with OCV, `func` | no negative slack | adopted flow's two-round route (a measurement): -196.6 ps, TNS -42.6 ns, 606 endpoints, a lane's key to context bound register; padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | `signoff run --only` on the two-round route at `d0f5868` (`runs/route-two-rounds.rst`); sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
+| Hold, `func` | no negative slack | adopted flow's two-round route (a measurement): -0.6 ps at SS on one endpoint, -7.2 ps at FF on four, the same in `shift`; current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
-| Clock port skew and slew | 50 ps at the ports, 60 ps of slew | current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
+| Clock port skew and slew | 50 ps at the ports, 60 ps of slew | adopted flow's two-round route (a measurement): 65.8 ps at SS, 49 of 1,286 port registers over, clock slew met; current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole; -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |
+| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`)
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
-| Static IR drop | at most 3% per rail | current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | as for hold above; sign-off run, `bd9d359` |
-| Power | measured | current RTL on the padded trial's route: 158.5 mW; first pass 162.0 mW, 121.9 mW of it in the SRAMs (estimates) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
+| Static IR drop | at most 3% per rail | adopted flow's two-round route: 1.58% `VDD`, 1.14% `VSS` (estimates); current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | `runs/route-two-rounds.rst`, `d0f5868`; as for hold above; sign-off run, `bd9d359` |
+| Power | measured | adopted flow's two-round route: 158 mW (estimate); current RTL on the padded trial's route: 158.5 mW; first pass 162.0 mW, 121.9 mW of it in the SRAMs (estimates) | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `scripts/four_state.sh` at `e72bbec` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops, 1,734 cycles, on the routed database | `scripts/scan_flush.sh` on `6_final.odb`, `bd9d359` |
 
@@ -167,7 +184,10 @@ it converges from round 3 on and was at 377 violations at 90% of round 6
 after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
 fit in one eight-hour run with the rest of the flow, and a route continued
 from a saved database is slower still, `runs/route-resume.rst` at
-`55d419b`);
+`55d419b`; its rounds are bound by their work, not by their slowest
+windows, `runs/route-two-rounds.rst`); a `make signoff` from a clean
+checkout within one session (about 1 h 30 min to global route, six hours
+of detailed route, then the ECO, final and sign-off stages);
 setup at global route (-107.5 ps after the reroute, TNS -9.6 ns, run E1c) and
 the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
 route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
