@@ -118,10 +118,10 @@ Reading
 The final passes global route in the frozen outline with no overflow, and
 its setup after the reroute is within 3 ps of the base's, with a third of the
 base's TNS and hold met. It has 4.4% more cells and 3.0% more wire, and every
-routing layer is one or two points fuller. Its detailed route will therefore
-take at least as long as the base's, about six hours at 12 threads, so the
-final's layout, like the base's, needs a session of its own for the detailed
-route.
+routing layer is one or two points fuller. Its detailed route can therefore be
+expected to take at least as long as the base's, about six hours at 12
+threads (not measured), so the final's layout, like the base's, needs a
+session of its own for the detailed route.
 
 Not done: the final's detailed route, ECO and sign-off; its pins were placed
 by the base's pin script, not copied from a routed base.

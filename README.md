@@ -76,7 +76,7 @@ repeated run E1c's figures exactly (`runs/final-global-route.rst`, at
 `d0f5868`). The final revision, taken to global route beside it in a
 scratch build with the base's pin script, passes with no overflow at
 -104.6 ps (TNS -3.1 ns, hold met), with 4.4% more cells and 3.0% more wire
-than the base, so its detailed route will take at least the base's six
+than the base, so its detailed route can be expected to take at least the base's six
 hours. The base's global route was then routed for two rounds only, as a
 measurement (`runs/route-two-rounds.rst`): the counts were E1c's again, and
 the router kept 11.6 of its 12 threads busy through round 1, so a round is
@@ -170,7 +170,7 @@ testbench with run-length pages.
 SRAM timing in these figures rests on the typical-only SRAM views with a 10%
 derate, so every slack through an SRAM is an estimate.
 
-Closed: the CI time (963 s at `548a62f`, within 20 minutes), the testbench,
+Closed: the testbench,
 mutant and coverage checks on both revisions' RTL,
 the throughput goals, the four-state run, RTL freeze and the fixed outline.
 On the first pass's routed netlist (before the reset change): the gate-level
@@ -178,7 +178,8 @@ runs, both equivalence proofs, structure, crossings, placement and taps,
 macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
-Open: everything that needs a routed database of the current RTL and
+Open: the CI time (1,294 s at `23829cc` with `CI_CORES=14`, 979 s at
+`d0f5868` with `CI_CORES=7`, against 1,200 s); everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (with the adopted derates
 it converges from round 3 on and was at 377 violations at 90% of round 6
 after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
@@ -203,7 +204,10 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `d0f5868` in
+CI passed all 8 steps from a clean clone with an empty HOME at `23829cc` in
+1,294 s with `CI_CORES=14` on an otherwise idle machine, over the 20-minute
+aim (placement took 918 s, against 719 s in the run below; the cause was not
+looked into), and at `d0f5868` in
 979 s with `CI_CORES=7` on a newly installed machine, beside the flow's
 rebuild from a clean checkout at 7 threads, and at `548a62f` in
 963 s with `CI_CORES=14` on an otherwise idle machine (later commits change
