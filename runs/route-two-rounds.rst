@@ -70,6 +70,9 @@ spacing 3,362, shorts 2,001, end of line 1,442, recheck 1,307, cut spacing
 129.8 um) and 16.5% in the eighth north of it, in the spine. The densest
 tiles are in the spine at the band (x 140, y 105 to 110 um: 238 and 207) and
 where the east wing's band meets the spine (x 175 to 190, y 90 to 105 um).
+``flow/layout_image.py`` on this run's ``5_2_route.odb`` gives a picture
+byte for byte equal to ``route-global-layers.png`` (it draws cells, not
+wires, and the placement is E1c's), so that picture stands for this route.
 The padded trial's map after its round 1 (``route-round1-markers.png``) has
 the same shape.
 
