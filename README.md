@@ -178,8 +178,10 @@ runs, both equivalence proofs, structure, crossings, placement and taps,
 macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
-Open: the CI time (1,294 s at `23829cc` with `CI_CORES=14`, 979 s at
-`d0f5868` with `CI_CORES=7`, against 1,200 s); everything that needs a routed database of the current RTL and
+Open: the CI time (1,211 s at `6cf3f9d`, 1,294 s at `23829cc` with `CI_CORES=14`, 979 s at
+`d0f5868` with `CI_CORES=7`, against 1,200 s; since then the three checks of
+the placed database run side by side, which cuts about 220 s from the 375 s
+they took one after another at `23829cc`, an expectation that no full CI run has measured yet); everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (with the adopted derates
 it converges from round 3 on and was at 377 violations at 90% of round 6
 after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
