@@ -55,7 +55,7 @@ SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_HDL_FRONTEND MACRO_LIBS ADDITIONAL_
 PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
 	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := CTS_DIRECT_GATE_SINKS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
-ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_REPAIR_SETUP_MARGIN
 DETAIL_SETTINGS := DETAILED_ROUTE_END_ITERATION
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
 LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(DETAIL_SETTINGS) $(FINAL_SETTINGS)
@@ -112,7 +112,7 @@ cts: place place-report
 	$(call stage,cts,place,flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/gate_skew.tcl,$(call config_lines,$(CTS_SETTINGS)),4_cts.odb,do-cts,layout)
 
 grt: cts
-	$(call stage,grt,cts,flow/grt_layers.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt,layout)
+	$(call stage,grt,cts,flow/grt_layers.tcl flow/grt_repair.tcl flow/route_report.tcl,$(call config_lines,$(ROUTE_SETTINGS)),5_1_grt.odb,do-5_1_grt,layout)
 
 # A cap on the router's rounds given on make's command line (a measurement run, never the signed-off
 # one) goes into the stamp, so that a later run without it routes again.

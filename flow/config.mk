@@ -69,7 +69,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
+export GRT_REPAIR_ROUNDS ?= 3
+export GRT_REPAIR_SETUP_MARGIN ?= 20
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
