@@ -38,20 +38,23 @@ for {set round 1} {$round <= $grt_rounds} {incr round} {
   detailed_placement
   # An incremental reroute routes only the changed nets and can end congested where it may not
   # move others (GRT-0116 after round 1 at margin 0, where margin 20 passed). The whole global
-  # route then runs again, and a congested result stops the stage.
+  # route then runs again, and a congested result stops the stage. Its routes are new, so the next
+  # round repairs on them whatever this round gained.
+  set whole 0
   if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt} message]} {
     if {![string match *GRT-0116* $message]} {
       error $message
     }
     puts $grt_report "round $round: incremental reroute congested (GRT-0116), whole global route again"
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    set whole 1
   }
   estimate_parasitics -global_routing
   set line [grt_slack_line "round $round reroute"]
   puts $line
   puts $grt_report $line
   flush $grt_report
-  if {[sta::worst_slack_cmd max] - $setup_before < 5e-12} {
+  if {!$whole && [sta::worst_slack_cmd max] - $setup_before < 5e-12} {
     puts $grt_report "round $round gained less than 5 ps of setup; no further round"
     break
   }
