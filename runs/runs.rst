@@ -413,6 +413,15 @@ this folder gives the details.
      - 0 (global route)
      - 63,562 and 15,969 router violations (E1c's)
      - 539 slew misses at SS; port-register skew 65.8 ps; IR 1.58%, 1.14%; 158.06 mW
+   * - Repair rounds after global route's reroute, margin 20 ps (``grt-repair-rounds.rst``)
+     - ``a74ee9a`` (and ``7cd3694``, the same figures)
+     - global route with repair and two more repair rounds (7 threads, 55 min 53 s)
+     - +20.4 (global route, no OCV)
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - 95,601 cells (42 more than E1c); at margin 0 the incremental reroute congested, and the whole reroute left -135.0
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

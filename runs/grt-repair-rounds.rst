@@ -1,0 +1,89 @@
+More repair rounds after global route's own reroute (adopted)
+=============================================================
+
+Cause
+-----
+
+On run E1c's tree (``route-layers.rst``) the flow's repair at global route
+ends at -3.1 ps, and the project's report after the stage's last
+incremental reroute reads -107.5 ps (TNS -9.6 ns, hold -14.4 ps). Between
+the two, the stage legalises the repair's new and resized cells (moves of
+up to 18.3 um) and routes their nets again. The worst path after it, a
+lane's key register to its context bound register
+(``g_lane[2].u_lane.cur_key_q[98]`` to ``g_context[2].hi_q[1]``), passes a
+BUFx3 that the repair had left driving 53.7 fF at 162 ps of slew, and the
+OR4 after it then takes 343 ps. The same path read -196.6 ps at sign-off on
+the two-round route (``route-two-rounds.rst``), with the net at 61.8 fF. So
+the stage hands the detailed router a database whose timing it has not
+repaired on its final routes.
+
+Change
+------
+
+``flow/grt_repair.tcl`` (``POST_GLOBAL_ROUTE_TCL``) runs up to
+``GRT_REPAIR_ROUNDS`` (3) more rounds after the flow's own: repair setup
+and hold on the global routes (the flow's ``repair_timing`` with a setup
+margin of ``GRT_REPAIR_SETUP_MARGIN``, 20 ps, in these rounds only),
+legalise, and route the changed nets again incrementally. Rounds stop when
+setup and hold are met, or when a round gains less than 5 ps. If the
+incremental reroute ends congested (GRT-0116), the whole global route runs
+again, and the next round repairs on its routes. Each round's slack is
+written to ``5_grt_repair.rpt``, and the global-route report
+(``flow/route_report.tcl``) follows.
+
+Runs
+----
+
+Each is ``make grt`` at 7 threads from the cached tree of the base
+(``4_cts.odb``, which repeats run E1c's), two side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - After the flow's reroute
+     - Round 1 repair, reroute
+     - Round 2 repair, reroute
+     - Outcome
+   * - G2 (the script of ``7cd3694`` without its fallback, margin on
+       make's line), and the base rebuilt at ``7cd3694``
+     - 20 ps
+     - -107.5 ps, TNS -9,587.4 ps, hold -14.4 ps
+     - 276 endpoints under the margin: 108 cells resized (31 up, 77 to a
+       faster Vt), 17 buffers, 18 pin swaps; +20.4 ps; after the
+       incremental reroute (moves of at most 2.1 um) +16.9 ps, hold -3.0 ps
+     - 1 buffer, +20.4 ps; reroute +20.4 ps, hold +4.9 ps
+     - setup +20.4 ps, TNS 0, hold +4.9 ps; no overflow; 95,601 cells (42
+       more than E1c); M6 crossings over the innermost west column 1,594
+       (60.7%, E1c 1,592); stage 60 min 25 s (the rounds 5 min 52 s)
+   * - G1 (as G2, margin 0)
+     - 0 ps
+     - as above
+     - +0.7 ps, hold +4.9 ps; the incremental reroute stopped on GRT-0116
+     - not reached
+     - stage failed
+   * - G1b (``7cd3694``, margin 0 on make's line)
+     - 0 ps
+     - as above
+     - +0.7 ps; incremental reroute congested, whole global route without
+       overflow: -135.0 ps, TNS -18,669.6 ps, hold -51.1 ps
+     - not run: the gain test stopped the rounds
+     - -135.0 ps; since ``a74ee9a`` a round after a whole reroute always
+       goes on (not run since)
+
+G2, the base rebuilt at ``7cd3694`` and the base rebuilt again at
+``a74ee9a`` (55 min 53 s) gave the same report line for line. The picture
+is ``grt-repair-rounds.png``, from the run at ``a74ee9a``. The worst setup endpoints at global route are now clock-gate
+enables at +20.4 ps (``u_results.g_lane[4].g_entry[3].u_entry_gate``); the
+worst hold endpoints are bank read registers at +10.05 ps at SS (the fast
+corner's worst is +4.9 ps).
+
+The G1 and G1b runs show that the incremental reroute can congest after a
+very small change (cells moved at most 2.1 um), and that a whole reroute
+then costs more than the repair gained. Margin 20 ps passed both of its
+incremental reroutes and is adopted with the fallback in place.
+
+Not measured yet: the detailed route of this global route, and how much of
+the margin survives it (the two-round route lost 89 ps on the worst path
+against its global route).

@@ -87,6 +87,18 @@ trial read -359.8 ps), hold within 7.2 ps of met, 539 slew misses at SS,
 port-register skew 65.8 ps against 50 (116.2 ps on the padded trial), and
 a static drop of 1.58% and 1.14%.
 
+Global route now repairs again on its own final routes
+(`flow/grt_repair.tcl`, `runs/grt-repair-rounds.rst`, adopted at `a74ee9a`).
+The flow's repair ended within 3.1 ps, but legalising its cells and
+rerouting their nets left -107.5 ps, on a buffer that drove 53.7 fF; the
+same path read -196.6 ps on the two-round route. Up to three more rounds of
+repair on the global routes, with a setup margin of 20 ps in these rounds,
+each legalised and rerouted, took setup to +20.4 ps, TNS to 0 and hold to
++4.9 ps, for 42 more cells and no overflow, in 6 minutes. At a margin of 0
+the incremental reroute congested; the stage then routes the whole die
+again and repairs on the new routes. The detailed route of this global
+route has not run.
+
 A fifth attempt at the clock plan gave the port registers clock buffers or
 gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
 the tree delayed whole subtrees, and the worst port register ended 86.3 ps
@@ -157,9 +169,9 @@ testbench with run-length pages.
 | Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | adopted flow's two-round route (a measurement): 65.8 ps at SS, 49 of 1,286 port registers over, clock slew met; current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
-| Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole; -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
+| Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole, and after the added repair rounds: +20.4 ps, TNS 0, hold +4.9 ps at global route (no OCV); before the rounds -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt NUM_CORES=7` at `a74ee9a` on the base's cached tree (`runs/grt-repair-rounds.rst`); `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359` |; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`)
+| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | adopted flow's two-round route: 1.58% `VDD`, 1.14% `VSS` (estimates); current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | `runs/route-two-rounds.rst`, `d0f5868`; as for hold above; sign-off run, `bd9d359` |
@@ -191,8 +203,9 @@ from a saved database is slower still, `runs/route-resume.rst` at
 windows, `runs/route-two-rounds.rst`); a `make signoff` from a clean
 checkout within one session (about 1 h 30 min to global route, six hours
 of detailed route, then the ECO, final and sign-off stages);
-setup at global route (-107.5 ps after the reroute, TNS -9.6 ns, run E1c) and
-the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
+setup after detailed routing (met at global route since `a74ee9a`, +20.4 ps,
+where the two-round route of the global route before it lost 89 ps on its
+worst path) and the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
 route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
 gated nets and a lower placement density each changed it by a few percent
 and cost setup, runs XA and XB at `b5b63f7`, `runs/cts-lean.rst`,
