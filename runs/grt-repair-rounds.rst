@@ -70,7 +70,16 @@ Each is ``make grt`` at 7 threads from the cached tree of the base
        overflow: -135.0 ps, TNS -18,669.6 ps, hold -51.1 ps
      - not run: the gain test stopped the rounds
      - -135.0 ps; since ``a74ee9a`` a round after a whole reroute always
-       goes on (not run since)
+       goes on
+   * - G1c (``a74ee9a``, margin 0 on make's line)
+     - 0 ps
+     - as above
+     - as G1b: whole global route, -135.0 ps, hold -51.1 ps
+     - round 2: setup +0.4 ps, hold -20.3 ps; incremental reroute -19.1 ps,
+       TNS -46.6 ps; round 3: +0.1 ps, hold +8.9 ps; reroute -0.9 ps, TNS
+       -1.3 ps, hold +7.9 ps
+     - -0.9 ps after three rounds, 95,952 cells (393 more than E1c), stage
+       71 min 15 s beside two other runs
 
 G2, the base rebuilt at ``7cd3694`` and the base rebuilt again at
 ``a74ee9a`` (55 min 53 s) gave the same report line for line. The picture
@@ -79,10 +88,33 @@ enables at +20.4 ps (``u_results.g_lane[4].g_entry[3].u_entry_gate``); the
 worst hold endpoints are bank read registers at +10.05 ps at SS (the fast
 corner's worst is +4.9 ps).
 
-The G1 and G1b runs show that the incremental reroute can congest after a
-very small change (cells moved at most 2.1 um), and that a whole reroute
-then costs more than the repair gained. Margin 20 ps passed both of its
-incremental reroutes and is adopted with the fallback in place.
+The G1 runs show that the incremental reroute can congest after a very
+small change (cells moved at most 2.1 um), and that a whole reroute then
+costs more than the repair gained; with the rounds going on after it (G1c)
+the stage came back to -0.9 ps in three rounds, for ten times the cells of
+margin 20. Margin 20 ps passed both of its incremental reroutes and is
+adopted, with the fallback in place for a netlist where the reroute
+congests.
+
+Final revision
+--------------
+
+The final revision's scratch build (``final-global-route.rst``: the base's
+pin script in place of the frozen pins) ran the same stage at ``a74ee9a``,
+7 threads, beside the base's run (1 h 9 min 56 s). After the flow's reroute
+it stood where it did before, -104.6 ps, TNS -3,144.5 ps, hold +2.0 ps.
+Round 1 repaired to -66.0 ps and its reroute left -67.3 ps (TNS
+-1,023.3 ps); round 2 reached -63.4 ps, TNS -328.7 ps, hold +10.0 ps, and
+gained less than 5 ps, so the rounds stopped. No overflow; 99,900 cells.
+
+Its worst paths end on the code buffer SRAM of bank 1
+(``u_code_fifo.g_bank[1].u_code_buffer.u_macro``, address pins 0 to 5,
+-63.4 to -36.8 ps), from the run-length decoder's run-end registers
+(``u_rle_decoder.current_end_q``) through about twenty gates. The last net,
+a BUFx12 to ``addr_in[0]``, carries 52.4 fF and reaches the macro pin at
+320.5 ps of slew, 142 ps after its driver: the decoder's logic sits far from
+that SRAM. Repair does not fix it by sizing; the cause is placement (or the
+path's depth), and it is open for the final.
 
 Not measured yet: the detailed route of this global route, and how much of
 the margin survives it (the two-round route lost 89 ps on the worst path
