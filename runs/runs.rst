@@ -422,6 +422,15 @@ this folder gives the details.
      - 0
      - not run
      - 95,601 cells (42 more than E1c); at margin 0 the incremental reroute congested, and the whole reroute left -135.0
+   * - Final revision's scratch build with the repair rounds (``grt-repair-rounds.rst``)
+     - ``a74ee9a``
+     - global route with repair and two more repair rounds (7 threads, 1 h 9 min 56 s)
+     - -63.4 (global route, no OCV)
+     - -328.7
+     - +10.0
+     - 0
+     - not run
+     - 99,900 cells; worst paths from the run-length decoder to the bank-1 code buffer SRAM's address
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -96,8 +96,13 @@ repair on the global routes, with a setup margin of 20 ps in these rounds,
 each legalised and rerouted, took setup to +20.4 ps, TNS to 0 and hold to
 +4.9 ps, for 42 more cells and no overflow, in 6 minutes. At a margin of 0
 the incremental reroute congested; the stage then routes the whole die
-again and repairs on the new routes. The detailed route of this global
-route has not run.
+again and repairs on the new routes (at margin 0 that came back to
+-0.9 ps in three rounds). The detailed route of this global route has not
+run. On the final revision's scratch build the same rounds took global
+route from -104.6 to -63.4 ps (TNS -3.1 to -0.3 ns, hold +10.0 ps); its
+worst paths run from the run-length decoder to the address of one code
+buffer SRAM, whose last net reaches the macro at 320.5 ps of slew, so the
+decoder's placement is open.
 
 A fifth attempt at the clock plan gave the port registers clock buffers or
 gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
@@ -184,16 +189,14 @@ derate, so every slack through an SRAM is an estimate.
 
 Closed: the testbench,
 mutant and coverage checks on both revisions' RTL,
-the throughput goals, the four-state run, RTL freeze and the fixed outline.
+the throughput goals, the four-state run, RTL freeze and the fixed outline,
+and CI within its 20-minute aim (843 s at `f4038e9`).
 On the first pass's routed netlist (before the reset change): the gate-level
 runs, both equivalence proofs, structure, crossings, placement and taps,
 macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
-Open: the CI time (1,211 s at `6cf3f9d`, 1,294 s at `23829cc` with `CI_CORES=14`, 979 s at
-`d0f5868` with `CI_CORES=7`, against 1,200 s; since then the three checks of
-the placed database run side by side, which cuts about 220 s from the 375 s
-they took one after another at `23829cc`, an expectation that no full CI run has measured yet); everything that needs a routed database of the current RTL and
+Open: everything that needs a routed database of the current RTL and
 floorplan, in particular a full detailed route (with the adopted derates
 it converges from round 3 on and was at 377 violations at 90% of round 6
 after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
@@ -219,7 +222,16 @@ straddle decoded beats out of step, which the final passes at half rate
 (stated in its interface); and the final revision's layout, views and
 release.
 
-CI passed all 8 steps from a clean clone with an empty HOME at `23829cc` in
+CI passed all 8 steps from a clean clone with an empty HOME at `f4038e9` in
+843 s with all 15 cores (`CI_CORES` unset) on an otherwise idle machine,
+within the 20-minute aim: the sign-off command's function checks took 422 s
+and the flow through placement 702 s beside them, then the placed-database
+check, the early sign-off run and the floorplan check 89, 138 and 71 s side
+by side. It passed at `c4602a2` in
+943 s with `CI_CORES=8`, beside two global-route runs of 7 threads, with the
+three checks of the placed database side by side (83, 219 and 68 s; the
+early run had 3 cores). Before that change, with those three checks one
+after another, it passed at `6cf3f9d` in 1,211 s and at `23829cc` in
 1,294 s with `CI_CORES=14` on an otherwise idle machine, over the 20-minute
 aim (placement took 918 s, against 719 s in the run below; the cause was not
 looked into), and at `d0f5868` in
