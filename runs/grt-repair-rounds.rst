@@ -112,9 +112,14 @@ Its worst paths end on the code buffer SRAM of bank 1
 -63.4 to -36.8 ps), from the run-length decoder's run-end registers
 (``u_rle_decoder.current_end_q``) through about twenty gates. The last net,
 a BUFx12 to ``addr_in[0]``, carries 52.4 fF and reaches the macro pin at
-320.5 ps of slew, 142 ps after its driver: the decoder's logic sits far from
-that SRAM. Repair does not fix it by sizing; the cause is placement (or the
-path's depth), and it is open for the final.
+320.5 ps of slew, 142 ps after its driver. Cell locations read from that
+database with OpenROAD: the decoder's 880 cells lie at x = 155 to 263 um
+(centroid 202.1, 52.6 um), east of the two code buffer SRAMs (x = 114.5 to
+147.8 um), while the path's last gates sit at the west edge (the AOI21 and
+the BUFx12 at x = 14.5 and 15.9 um, an OR2 at x = 62.0 um), so the path
+crosses the die twice before it reaches the SRAM. Repair does not fix it by
+sizing; the cause is the placement of the decoder and of the code buffer's
+address logic, and it is open for the final.
 
 Not measured yet: the detailed route of this global route, and how much of
 the margin survives it (the two-round route lost 89 ps on the worst path
