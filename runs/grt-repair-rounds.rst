@@ -121,6 +121,25 @@ crosses the die twice before it reaches the SRAM. Repair does not fix it by
 sizing; the cause is the placement of the decoder and of the code buffer's
 address logic, and it is open for the final.
 
-Not measured yet: the detailed route of this global route, and how much of
-the margin survives it (the two-round route lost 89 ps on the worst path
-against its global route).
+Round 0 of the detailed route (a measurement)
+---------------------------------------------
+
+``make eco NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=0 ECO_ROUNDS=0`` at
+``e0f266b`` on the base's global route of ``a74ee9a`` (the route capped at
+round 0, and the ECO stage only extracting and placing fill) as the only
+job on the machine:
+
+* round 0 left 63,209 router violations (E1c 63,562), with the same kinds
+  on the same layers (M2 end-of-line keep-out 10,710, M2 and M3 recheck
+  7,589 and 5,478, M3 and M4 spacing 3,258 and 3,350, shorts 9,516 in all);
+  58 min 52 s at 12 threads, peak 40.7 GB; wire 1,358,593 um (E1c
+  1,359,088);
+* the ECO stage's OpenRCX extraction of that route read setup -104.8 ps,
+  TNS -18,594.1 ps, 391 endpoints, hold -9.1 ps on 4 endpoints.
+
+So the repair rounds leave the router's work as it was, and round 0 of the
+route takes back about 125 ps of the margin on its worst path. The ECO
+stage repairs on the extraction of the full route; how much is left after
+the full route has not been measured. The two-round route of E1c read
+-196.6 ps (615 endpoints) at the same extraction, after two rounds, so the
+two figures are not like for like.

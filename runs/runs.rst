@@ -431,6 +431,15 @@ this folder gives the details.
      - 0
      - not run
      - 99,900 cells; worst paths from the run-length decoder to the bank-1 code buffer SRAM's address
+   * - Round 0 of the detailed route of the repaired global route (``grt-repair-rounds.rst``)
+     - ``e0f266b``, global route of ``a74ee9a``
+     - detailed route round 0 (12 threads, 58 min 52 s), ECO extraction
+     - -104.8 (OpenRCX extraction)
+     - -18,594
+     - -9.1
+     - 0 (global route)
+     - 63,209 router violations
+     - wire 1,358,593 um; a measurement
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -97,8 +97,10 @@ each legalised and rerouted, took setup to +20.4 ps, TNS to 0 and hold to
 +4.9 ps, for 42 more cells and no overflow, in 6 minutes. At a margin of 0
 the incremental reroute congested; the stage then routes the whole die
 again and repairs on the new routes (at margin 0 that came back to
--0.9 ps in three rounds). The detailed route of this global route has not
-run. On the final revision's scratch build the same rounds took global
+-0.9 ps in three rounds). Round 0 of the detailed route of it, as a
+measurement, left 63,209 violations (E1c 63,562) in 58 min 52 s at 12
+threads, and its extraction read -104.8 ps (TNS -18.6 ns, hold -9.1 ps);
+the full route has not run. On the final revision's scratch build the same rounds took global
 route from -104.6 to -63.4 ps (TNS -3.1 to -0.3 ns, hold +10.0 ps); its
 worst paths run from the run-length decoder to the address of one code
 buffer SRAM, whose last net reaches the macro at 320.5 ps of slew, so the
