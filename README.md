@@ -208,9 +208,9 @@ from a saved database is slower still, `runs/route-resume.rst` at
 windows, `runs/route-two-rounds.rst`); a `make signoff` from a clean
 checkout within one session (about 1 h 30 min to global route, six hours
 of detailed route, then the ECO, final and sign-off stages);
-setup after detailed routing (met at global route since `a74ee9a`, +20.4 ps,
-where the two-round route of the global route before it lost 89 ps on its
-worst path) and the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
+setup after detailed routing (met at global route since `a74ee9a`, +20.4 ps;
+round 0 of its route read -104.8 ps at extraction, and the two-round route
+of the global route before it lost 89 ps on its worst path) and the ECO stage's rerouting part, which has not run; 20% cell growth from synthesis (79,658) to global
 route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
 gated nets and a lower placement density each changed it by a few percent
 and cost setup, runs XA and XB at `b5b63f7`, `runs/cts-lean.rst`,
