@@ -171,14 +171,14 @@ testbench with run-length pages.
 | Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
 | Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
 | Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | adopted flow's two-round route (a measurement): -196.6 ps, TNS -42.6 ns, 606 endpoints, a lane's key to context bound register; padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | `signoff run --only` on the two-round route at `d0f5868` (`runs/route-two-rounds.rst`); sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
+| Setup at SS with OCV, `func` | no negative slack | global route with the repair rounds: round 0 of its detailed route (a measurement) -104.8 ps, TNS -18.6 ns at the ECO stage's extraction (no OCV), +20.4 ps at global route (`runs/grt-repair-rounds.rst`, `e0f266b`, `a74ee9a`); adopted flow's two-round route (a measurement): -196.6 ps, TNS -42.6 ns, 606 endpoints, a lane's key to context bound register; padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | `signoff run --only` on the two-round route at `d0f5868` (`runs/route-two-rounds.rst`); sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
 | Hold, `func` | no negative slack | adopted flow's two-round route (a measurement): -0.6 ps at SS on one endpoint, -7.2 ps at FF on four, the same in `shift`; current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Setup and hold, `shift` | no negative slack | current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew | adopted flow's two-round route (a measurement): 65.8 ps at SS, 49 of 1,286 port registers over, clock slew met; current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole, and after the added repair rounds: +20.4 ps, TNS 0, hold +4.9 ps at global route (no OCV); before the rounds -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt NUM_CORES=7` at `a74ee9a` on the base's cached tree (`runs/grt-repair-rounds.rst`); `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
+| Detailed routing | no violation | global route with the repair rounds: 63,209 router violations after round 0 (a measurement, 58 min 52 s at 12 threads, `runs/grt-repair-rounds.rst` at `e0f266b`); current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | adopted flow's two-round route: 1.58% `VDD`, 1.14% `VSS` (estimates); current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | `runs/route-two-rounds.rst`, `d0f5868`; as for hold above; sign-off run, `bd9d359` |
