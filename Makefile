@@ -56,7 +56,7 @@ PLACE_SETTINGS := PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_S
 	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
 CTS_SETTINGS := CTS_DIRECT_GATE_SINKS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_BUF_LIST CTS_ARGS
 ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_REPAIR_SETUP_MARGIN
-DETAIL_SETTINGS := DETAILED_ROUTE_END_ITERATION
+DETAIL_SETTINGS := DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL DETAILED_ROUTE_SKIP_ROUNDS
 FINAL_SETTINGS := PRE_FINAL_REPORT_TCL
 LATER_SETTINGS := $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(DETAIL_SETTINGS) $(FINAL_SETTINGS)
 
@@ -117,7 +117,7 @@ grt: cts
 # A cap on the router's rounds given on make's command line (a measurement run, never the signed-off
 # one) goes into the stamp, so that a later run without it routes again.
 route: grt
-	$(call stage,route,grt,,$(call config_lines,$(DETAIL_SETTINGS)); echo "$(DETAILED_ROUTE_END_ITERATION)",5_2_route.odb,do-5_2_route,layout)
+	$(call stage,route,grt,flow/detail_route_steps.tcl,$(call config_lines,$(DETAIL_SETTINGS)); echo "$(DETAILED_ROUTE_END_ITERATION)",5_2_route.odb,do-5_2_route,layout)
 
 # the last violations, repaired on the routed database and routed again, then the fill
 eco: route

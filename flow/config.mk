@@ -72,6 +72,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 export GRT_REPAIR_ROUNDS ?= 3
 export GRT_REPAIR_SETUP_MARGIN ?= 20
+# the detailed router's rounds one at a time, its round 2 left out (flow/detail_route_steps.tcl)
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route_steps.tcl
+export DETAILED_ROUTE_SKIP_ROUNDS ?= 2
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
