@@ -3,8 +3,9 @@
 # Reads 5_2_route.odb, times it on parasitics extracted from its wires (OpenRCX with the platform's
 # rules, as the flow's final report does), repairs setup and hold with the flow's margins, places
 # only the new and resized cells, destroys the wires of every net whose pins changed or moved,
-# routes them again (guides for every net from a new global route, then detailed route at the
-# router's full round count, which keeps the wires that are left), and places the fill. Writes 5_3_fillcell.odb, which the flow copies to 5_route.odb, and
+# routes them again (guides for every net from a new global route, then detailed route, which
+# keeps the wires that are left: round 0 of the router's schedule incremental, then its rounds
+# from 3 on), and places the fill. Writes 5_3_fillcell.odb, which the flow copies to 5_route.odb, and
 # REPORTS_DIR/5_eco.rpt with the slack before and after, each on its own extraction.
 #
 # ECO_ROUNDS (default 1) repeats repair and routing on a fresh extraction while setup or hold still
@@ -82,10 +83,46 @@ say "detailed_route $route_args"
 # repair did not touch. That net then loses its wires too, gets guides, and the route runs again,
 # up to five times. (In the trial on an older database the router logged DRT-1231 on three pins
 # and went on; whether it then stopped was not seen, so this path has not run.)
+# The route after a repair runs one round at a time (flow/detail_route_steps.tcl): round 0 of the
+# router's schedule in incremental mode, which routes the nets without wires in every window and
+# finds the violations, then the router's rounds from 3 on, which rip up only nets at a violation.
+# Left to its own schedule on a routed database, the router runs rounds 0 to 2 incrementally over
+# every window (runs/route-resume.rst: slower than a fresh round 0); rounds 1 and 2 are left out.
+source flow/detail_route_steps.tcl
+set ::drt_stepped 1
+proc eco_route_steps {route_args} {
+  set last 64
+  set i [lsearch -exact $route_args -droute_end_iter]
+  if {$i >= 0} {
+    set last [lindex $route_args [expr {$i + 1}]]
+  }
+  ::orfs_detailed_route -single_step_dr {*}$route_args
+  set round 0
+  foreach step [drt_schedule] {
+    if {$round > $last} {
+      break
+    }
+    if {$round == 0} {
+      set step [lreplace $step 7 7 3]
+    }
+    if {$round == 0 || [lindex $step 7] != 1} {
+      say "eco route: round $round of the router's schedule: $step"
+      drt::detailed_route_step_drt {*}$step
+      set left [drt::detailed_route_num_drvs]
+      say "eco route: round $round left $left violations"
+      if {$left == 0} {
+        break
+      }
+    }
+    incr round
+  }
+  drt::step_end
+}
+
 proc eco_detailed_route {route_args} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    if {![catch {eco_route_steps $route_args} message]} {
       return
     }
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]
