@@ -144,12 +144,34 @@ proc eco_detailed_route {route_args} {
   error "eco: detailed route stopped on DRT-1231 five times"
 }
 
+# violations in a router's report; a route stopped before its end leaves some
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "eco: no router report $file"
+  }
+  set f [open $file]
+  set n [regexp -all -line {^violation type:} [read $f]]
+  close $f
+  return $n
+}
+
 eco_extract
 eco_slack "routed"
+set left [drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+say "routed database: $left entries in the router's violation report"
 for {set round 1} {$round <= $rounds} {incr round} {
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-    say "round $round: setup and hold met, no repair"
-    break
+    if {$left == 0} {
+      say "round $round: setup and hold met, no repair"
+      break
+    }
+    say "round $round: setup and hold met, no repair; the route goes on at its $left violations"
+    eco_detailed_route $route_args
+    set left [drc_count $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    say "round $round: $left violations left"
+    eco_extract
+    eco_slack "after round $round"
+    continue
   }
   set before [eco_snapshot]
 
@@ -237,6 +259,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   say "round $round: $changed_cells cells new, resized or moved, $removed removed; [dict size $touched] nets to route again"
   eco_detailed_route $route_args
+  set left [drc_count $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  say "round $round: $left violations left"
   eco_extract
   eco_slack "after round $round"
 }
