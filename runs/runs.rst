@@ -440,6 +440,15 @@ this folder gives the details.
      - 0 (global route)
      - 63,209 router violations
      - wire 1,358,593 um; a measurement
+   * - Detailed route in single steps, round 2 left out (``route-steps.rst``)
+     - ``2e88e5e``, the base's cache at the global route of ``a74ee9a``
+     - detailed route, 12 threads, schedule round 2 left out; round limit set to 11 in the running process
+     -
+     -
+     -
+     -
+     - 63,209, 16,072, then 2,881, 1,511, 1,034, 540, 420, 375, 291, 219 and 191 after schedule rounds 3 to 11
+     - 5 h 10 min, 44.1 GB peak; rounds 0 to 8 in 4 h 36 min; first routed database of the current RTL (191 violations), stamped as capped at 11
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -87,6 +87,23 @@ trial read -359.8 ps), hold within 7.2 ps of met, 539 slew misses at SS,
 port-register skew 65.8 ps against 50 (116.2 ps on the padded trial), and
 a static drop of 1.58% and 1.14%.
 
+The detailed route now gives the router its own schedule one round at a
+time and leaves out round 2, which had taken 77 minutes for a 9% cut
+(`flow/detail_route_steps.tcl`, adopted at `2e88e5e`,
+`runs/route-steps.rst`). On the global route with the repair rounds it
+left 63,209, 16,072 and 2,881 violations after schedule rounds 0, 1 and 3,
+so it converges as before, and rounds 0 to 8 took 4 h 36 min against
+5 h 26 min for rounds 0 to 6 with round 2. Below 500 violations a round
+took about ten minutes and cut the count by only 10 to 25%, so the route
+still does not end within a session. The run was capped at round 11 while
+it ran, so that the session could end with a database: the base's first
+routed database of the current RTL, with 191 router violations, in the
+stage cache and stamped as `DETAILED_ROUTE_END_ITERATION=11`. It is no
+sign-off candidate. The ECO stage now continues such a route (its own
+route steps: round 0 incremental, then the rounds at violations) and
+routes on while the router's report lists violations; it has not yet run
+on this database.
+
 Global route now repairs again on its own final routes
 (`flow/grt_repair.tcl`, `runs/grt-repair-rounds.rst`, adopted at `a74ee9a`).
 The flow's repair ended within 3.1 ps, but legalising its cells and
@@ -178,7 +195,7 @@ testbench with run-length pages.
 | Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | Global route overflow | none before detailed routing | 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole, and after the added repair rounds: +20.4 ps, TNS 0, hold +4.9 ps at global route (no OCV); before the rounds -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt NUM_CORES=7` at `a74ee9a` on the base's cached tree (`runs/grt-repair-rounds.rst`); `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | global route with the repair rounds: 63,209 router violations after round 0 (a measurement, 58 min 52 s at 12 threads, `runs/grt-repair-rounds.rst` at `e0f266b`); current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
+| Detailed routing | no violation | single steps of the router's schedule with its round 2 left out, on the global route with the repair rounds: 191 router violations after schedule round 11, where the run was capped so that the session could end with a database (63,209 after round 0, 16,072 after round 1, 2,881 after round 3, 540 after round 6; 5 h 10 min at 12 threads; no sign-off DRC run on it); global route with the repair rounds: 63,209 router violations after round 0 (a measurement, 58 min 52 s at 12 threads, `runs/grt-repair-rounds.rst` at `e0f266b`); current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `make route NUM_CORES=12` at `2e88e5e` (`runs/route-steps.rst`); `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
 | DRC | clean | 2,807 markers in 19 rules, 114 of 567 windows | sign-off run, `bd9d359` |
 | LVS | clean | shorts from the router, every other item passes | sign-off run, `bd9d359` |
 | Static IR drop | at most 3% per rail | adopted flow's two-round route: 1.58% `VDD`, 1.14% `VSS` (estimates); current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | `runs/route-two-rounds.rst`, `d0f5868`; as for hold above; sign-off run, `bd9d359` |
@@ -198,10 +215,13 @@ runs, both equivalence proofs, structure, crossings, placement and taps,
 macros, the supply grid, power, static IR drop within its limit, the
 constraint checks and the scan flush.
 
-Open: everything that needs a routed database of the current RTL and
-floorplan, in particular a full detailed route (with the adopted derates
-it converges from round 3 on and was at 377 violations at 90% of round 6
-after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`, so the route does not
+Open: everything that needs a finished routed database of the current RTL and
+floorplan, in particular a full detailed route (in single steps without
+round 2 it stood at 191 violations after schedule round 11 and 5 h 10 min,
+`runs/route-steps.rst` at `2e88e5e`, the database cached and stamped as capped;
+with the router's own schedule it
+was at 377 violations at 90% of round 6
+after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`), so the route does not
 fit in one eight-hour run with the rest of the flow, and a route continued
 from a saved database is slower still, `runs/route-resume.rst` at
 `55d419b`; its rounds are bound by their work, not by their slowest
