@@ -132,6 +132,14 @@ and the stage's stamp was written as for that cap (``make route
 DETAILED_ROUTE_END_ITERATION=11`` with a flow that runs nothing); an
 uncapped ``make route`` routes again.
 
+Of the 191, 142 lie in the read band (y 84 to 126 um), where round 0's
+markers also crowded, and 34 involve a supply net.
+
+.. image:: route-steps.png
+
+The routed database's cells (``flow/layout_image.py`` on ``5_2_route.odb``;
+wires are not drawn): flip-flops darker, clock cells red, SRAMs grey.
+
 Outcome
 -------
 
@@ -146,6 +154,6 @@ no sign-off candidate. The ECO stage continues such a route: it counts the
 router's report and, with or without a timing repair, runs its route steps
 (round 0 in incremental mode, then the rounds at violations).
 
-Not done: the ECO stage and any timing on this database, its picture, and
+Not done: the ECO stage and any timing on this database, a picture of its wires, and
 a per-window record of the tail (``set_debug_level DRT autotuner 1``). The
 DRC report comes from the router; the sign-off DRC has not run on it.
