@@ -154,6 +154,15 @@ no sign-off candidate. The ECO stage continues such a route: it counts the
 router's report and, with or without a timing repair, runs its route steps
 (round 0 in incremental mode, then the rounds at violations).
 
+The ECO stage's route steps (``flow/eco.tcl``, ``48144f1`` and
+``15312d8``) were tried only on ``gcd``'s routed database with 20 nets'
+wires destroyed: round 0 incremental, then the rounds at violations, left 4
+violations, all on the clock root's non-default rule whose wires the test
+destroyed; the router's own schedule on the same case also stood at 4 and
+rose to 77 in its later all-nets rounds (25, 33, 41, 49), which the ECO
+steps leave out. Its count of the router's report was seen to fail on a
+missing file.
+
 Not done: the ECO stage and any timing on this database, a picture of its wires, and
 a per-window record of the tail (``set_debug_level DRT autotuner 1``). The
 DRC report comes from the router; the sign-off DRC has not run on it.
