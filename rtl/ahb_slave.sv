@@ -3,6 +3,7 @@ module ahb_slave
 (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        scan_en,
 
   input  logic        ahb_sel,
@@ -201,9 +202,10 @@ module ahb_slave
     end
   end
 
-  // idle with readyout high from the moment the bus reset asserts, unless a transfer was taken in reset
-  assign ahb_readyout = readyout_q | !(rst_n | early_q);
-  assign ahb_resp = resp_q & (rst_n | early_q);
+  // Idle with readyout high while the hresetn pin is low, before any edge too, since no flop here is defined
+  // before its first edge in reset; then while the synchronized reset is low, unless a transfer was taken in reset.
+  assign ahb_readyout = readyout_q | !hresetn | !(rst_n | early_q);
+  assign ahb_resp = resp_q & hresetn & (rst_n | early_q);
   assign ahb_rdata = read_data_q;
 
   assign request = request_q;

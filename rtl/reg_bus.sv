@@ -3,6 +3,7 @@ module reg_bus
 (
   input  logic                         hclk,
   input  logic                         bus_rst_n,
+  input  logic                         hresetn,
   input  logic                         clk,
   input  logic                         core_rst_in_n,
   input  logic                         scan_en,
@@ -46,6 +47,7 @@ module reg_bus
   ahb_slave u_slave (
     .hclk            (hclk),
     .rst_n           (bus_rst_n),
+    .hresetn         (hresetn),
     .scan_en         (scan_en),
     .ahb_sel         (ahb_sel),
     .ahb_addr        (ahb_addr),

@@ -311,6 +311,7 @@ module spu
   reg_bus u_regs (
     .hclk          (hclk),
     .bus_rst_n     (bus_rst_n),
+    .hresetn       (hresetn),
     .clk           (clk),
     .core_rst_in_n (regs_rst_n),
     .scan_en       (scan_en),

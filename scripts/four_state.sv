@@ -6,10 +6,13 @@ module four_state_tb;
   localparam int TRAFFIC_CYCLES = 200;
   localparam int REPORTED = 10;
 
+  localparam real RESET_FALL_NS = 0.05;
+  localparam real CLOCK_START_NS = 30.0;
+
   logic         clk = 1'b0;
   logic         hclk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         hresetn = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
 
   logic         dict_tvalid = 1'b0;
   logic         dict_tready;
@@ -75,12 +78,52 @@ module four_state_tb;
     .scan_out     (scan_out)
   );
 
-  // clocks, 1 GHz core and 500 MHz bus with an offset
-  always #0.5 clk = ~clk;
+  // power-up: both resets fall with the clocks stopped, which start later, 1 GHz core and 500 MHz bus
+  // with an offset
+  initial begin
+    #RESET_FALL_NS;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
 
   initial begin
-    #0.3;
+    #CLOCK_START_NS;
+    forever #0.5 clk = ~clk;
+  end
+
+  initial begin
+    #(CLOCK_START_NS + 0.3);
     forever #1.0 hclk = ~hclk;
+  end
+
+  // From the fall of the resets to the first clock edge no flop has taken a value, so each output is
+  // what the resets force: the register bus idle and every handshake of the core low.
+  int early_samples = 0;
+  int early_wrong = 0;
+
+  task automatic check_forced(string name, logic value, logic expected);
+    early_samples++;
+    if (value !== expected) begin
+      early_wrong++;
+      if (early_wrong <= REPORTED) begin
+        $display("four state: %s is %b before the first clock edge at %t, %b expected", name, value, $realtime,
+                 expected);
+      end
+    end
+  endtask
+
+  initial begin
+    #(RESET_FALL_NS + 0.01);
+    while ($realtime < CLOCK_START_NS) begin
+      check_forced("ahb_readyout", ahb_readyout, 1'b1);
+      check_forced("ahb_resp", ahb_resp, 1'b0);
+      check_forced("dict_tready", dict_tready, 1'b0);
+      check_forced("lkup_ready", lkup_ready, 1'b0);
+      check_forced("res_valid", res_valid, 1'b0);
+      check_forced("code_tready", code_tready, 1'b0);
+      check_forced("bmp_tvalid", bmp_tvalid, 1'b0);
+      #0.25;
+    end
   end
 
   // Control outputs are sampled four times a core cycle, never on a clock edge, from the
@@ -169,6 +212,11 @@ module four_state_tb;
 
     repeat (TRAFFIC_CYCLES) @(posedge clk);
 
+    if (early_samples == 0 || early_wrong > 0) begin
+      $display("four state: FAIL, %0d of %0d samples of outputs before the first clock edge not as the resets force",
+               early_wrong, early_samples);
+      $fatal(1);
+    end
     if (unknown > 0) begin
       $display("four state: FAIL, %0d of %0d samples of control outputs unknown", unknown, samples);
       $fatal(1);
@@ -178,13 +226,13 @@ module four_state_tb;
                results, bitmaps);
       $fatal(1);
     end
-    $display("four state: PASS, %0d samples of control outputs known over %0d idle and %0d traffic cycles",
-             samples, IDLE_CYCLES, TRAFFIC_CYCLES);
+    $display("four state: PASS, %0d samples before the first clock edge as the resets force, %0d samples of control outputs known over %0d idle and %0d traffic cycles",
+             early_samples, samples, IDLE_CYCLES, TRAFFIC_CYCLES);
     $finish;
   end
 
   initial begin
-    #5000;
+    #(CLOCK_START_NS + 5000);
     $display("four state: FAIL, the stimulus did not finish");
     $fatal(1);
   end

@@ -85,6 +85,7 @@ module spu_tb;
   int unsigned seed;
   real         period_ns;
   real         hclk_period_ns;
+  real         clock_start_ns;
   int          errors;
   longint      cycle;
   longint      cycle_limit;
@@ -1233,9 +1234,9 @@ module spu_tb;
     while (cycle < window_end) @(posedge clk);
   endtask
 
-  // with no stage waiting every result takes the same time, at most the lookup path's 48 cycles
+  // with no stage waiting every result takes the same time, at most the lookup path's 47 cycles
   task automatic check_search_latency();
-    localparam int PATH_CYCLES = 48;
+    localparam int PATH_CYCLES = 47;
     localparam int BURST = spu_pkg::LANES * spu_pkg::PHASES;
 
     longint accepted_at [logic [23:0]];
@@ -1637,12 +1638,12 @@ module spu_tb;
     longint at_ps = time_ps() + longint'(delay_ns * 1000.0);
     longint clk_ps = longint'(period_ns * 1000.0);
     longint hclk_ps = longint'(hclk_period_ns * 1000.0);
-    longint hclk_first_ps = longint'(0.31 * period_ns * 1000.0) + hclk_ps / 2;
+    longint hclk_first_ps = longint'((clock_start_ns + 0.31 * period_ns) * 1000.0) + hclk_ps / 2;
     longint clk_phase;
     longint hclk_phase;
 
     repeat (3) begin
-      clk_phase = (at_ps - clk_ps / 2) % clk_ps;
+      clk_phase = (at_ps - longint'(clock_start_ns * 1000.0) - clk_ps / 2) % clk_ps;
       hclk_phase = (at_ps - hclk_first_ps) % hclk_ps;
       if (clk_phase < 25 || clk_phase > clk_ps - 25 || hclk_phase < 25 || hclk_phase > hclk_ps - 25) at_ps += 50;
     end
@@ -1718,6 +1719,40 @@ module spu_tb;
     end
     check_interrupted_write(address, old_value, new_value, error, aborted,
                             $sformatf("address phase at bus edge %0d after hresetn rose", edge_count), taken);
+  endtask
+
+  // hresetn rises with a write queued for the second bus edge after the release, which the slave takes while its
+  // synchronized reset is still low, and falls again 2.2 bus cycles after it rose while the write is held: the outputs
+  // go idle at once and the write gets no response
+  task automatic bus_reset_in_held_write();
+    logic [9:0]  address = range_address($urandom_range(3), $urandom_range(3));
+    logic [31:0] old_value = model_read(address);
+    logic [31:0] new_value = flipped_value(address);
+    logic [31:0] id;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    bit          taken;
+
+    ahb_sync();
+    assert_bus_reset();
+    repeat (5) @(posedge hclk);
+    id = ahb_push(ACCESS_RAW, 1, address, 3'd2, new_value);
+    @(posedge hclk);
+    #(0.3 * hclk_period_ns);
+    ahb_queue[$].sample_after_ps = 64'(time_ps() + longint'(hclk_period_ns * 1000.0));
+    hresetn = 1;
+    repeat (2) @(posedge hclk);
+    #(0.5 * hclk_period_ns);
+    if (ahb_readyout !== 1'b0) fail("write at the second bus edge after hresetn rose was not held in wait states");
+    hresetn = 0;
+    ahb_wait(id, rdata, error, aborted);
+    if (!aborted) fail("write held in wait states when hresetn fell got a response");
+    repeat (5) @(posedge hclk);
+    release_bus_reset();
+    while (bus_reset) @(posedge hclk);
+    check_interrupted_write(address, old_value, new_value, error, aborted, "hresetn fell while a write taken in reset was held",
+                            taken);
   endtask
 
   // hresetn falls at swept times, from half a bus cycle before the address phase of a register write to past its
@@ -1947,6 +1982,7 @@ module spu_tb;
     for (int edge_count = 1; edge_count <= 6; edge_count++) bus_release_write(edge_count, 3'd2);
     bus_release_write(1, 3'd1);
     bus_release_write(2, 3'd0);
+    bus_reset_in_held_write();
     reg_check_all();
 
     // resets of one domain at swept points of a register access, with the filter running
@@ -2246,8 +2282,8 @@ module spu_tb;
 
     clk = 0;
     hclk = 0;
-    rst_n = 0;
-    hresetn = 0;
+    rst_n = 1;
+    hresetn = 1;
     scan_en = 0;
     scan_in = '0;
     dict_tvalid = 0;
@@ -2577,8 +2613,35 @@ module spu_tb;
     finish_run();
   endtask
 
+  // Power-up: both resets fall 50 ps after time zero with the clocks stopped, which start 20 to 40 ns later.
+  // Until the first clock edge no flop has taken a value, so the outputs are what the resets force.
+  task automatic power_up();
+    int samples = 0;
+
+    // from the seed, so that the runs' random stimulus stays as it was
+    clock_start_ns = real'(20 + seed % 21);
+    #0.05;
+    rst_n = 0;
+    hresetn = 0;
+    #0.01;
+    while ($realtime < clock_start_ns) begin
+      samples++;
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) begin
+        fail($sformatf("ahb_readyout=%b ahb_resp=%b at %0d ps, in reset before the first clock edge", ahb_readyout,
+                       ahb_resp, time_ps()));
+      end
+      if ({dict_tready, lkup_ready, res_valid, code_tready, bmp_tvalid} !== '0) begin
+        fail($sformatf("a handshake output of the core is high at %0d ps, in reset before the first clock edge",
+                       time_ps()));
+      end
+      #0.25;
+    end
+    if (samples == 0) fail("no sample in reset before the first clock edge");
+  endtask
+
   initial begin
     configure();
+    power_up();
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
