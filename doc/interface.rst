@@ -46,7 +46,8 @@ Ports
      - in
      - 1
      -
-     - Register bus clock, 500 MHz, asynchronous to ``clk``
+     - Register bus clock, 500 MHz, asynchronous to ``clk``; it may run at
+       any frequency up to that of ``clk``, and only the wait states change
    * - ``hresetn``
      - in
      - 1
@@ -272,7 +273,8 @@ literal). With code 0 the upper bounds give 0, and with code 4,096 the lower
 bound gives 0.
 
 Results leave in any order. The tag identifies them. The block holds every
-result until ``res_ready`` takes it and never drops one. With ``res_ready``
+result until ``res_ready`` takes it and never drops one. Once ``res_valid`` is
+high, it and ``res_data`` stay unchanged until the result is taken. With ``res_ready``
 low, admission of new lookups stops once the result queue is full and
 ``lkup_ready`` falls.
 
@@ -353,10 +355,10 @@ final revision decodes run-length encoded pages ahead of the filter. The
 pairs of a page are expanded in order into one sequence of codes, and that
 sequence is packed into decoded beats of sixteen codes across code beat
 boundaries. Each decoded beat is filtered as a plain beat with its count.
-Every decoded beat of a page except the last holds sixteen codes
-(``bmp_tuser`` equal to 15). The last holds the remaining 1 to 16 codes, has
-``bmp_tuser[3:0]`` equal to their number less one, and carries
-``bmp_tlast``. ``bmp_tuser[4]`` is 0 on every decoded beat. Every pair adds
+Every decoded beat of a page except the last and one closed by a plain or
+unsupported beat holds sixteen codes (``bmp_tuser`` equal to 15). The last
+holds the remaining 1 to 16 codes, has ``bmp_tuser[3:0]`` equal to their
+number less one, and carries ``bmp_tlast``. ``bmp_tuser[4]`` is 0 on every decoded beat. Every pair adds
 at least one code, so the beat with ``code_tlast`` always leaves a decoded
 beat to carry ``bmp_tlast``.
 
@@ -429,7 +431,8 @@ phase.
      - BIND_LO[p]
      - RW
      - 0
-     - [23:0] tag, [31] armed. Writing with bit 31 set arms the side
+     - [23:0] tag, kept when the side disarms, [31] armed. Writing with bit
+       31 set arms the side
    * - 0x04C + 0x10*p
      - BIND_HI[p]
      - RW
@@ -469,7 +472,10 @@ side is armed and the filter is at a page boundary, which holds after reset
 and after a beat with ``code_tlast`` has been filtered, until the next beat is
 filtered. A commit is therefore never held up by an idle code stream between
 pages or before the first beat after reset. One written in mid page waits for
-that page's last beat, however long the stream pauses. The copy then takes
+that page's last beat, however long the stream pauses. At a page boundary a
+ready commit is copied in the cycle after it becomes ready, which is the cycle
+of the COMMIT write or of the transfer of the result that disarms the last
+armed side. The copy then takes
 one cycle in which no beat is filtered, so that every beat of a page uses one
 range set. STATUS bit 2 is set from the write of COMMIT until the copy. A
 COMMIT write that arrives in the cycle of a copy leaves a second commit
@@ -489,9 +495,13 @@ Transfers with ``ahb_trans`` of 2 (NONSEQ) or 3 (SEQ) and ``ahb_sel`` high
 are taken when ``ahb_ready`` is high. ``ahb_ready`` is the ready of the slave
 that owns the current data phase, and ``ahb_readyout`` is low only in the
 data phase of a transfer to this block. IDLE and BUSY transfers get a zero
-wait state OKAY. Each register access crosses to the core clock and back, so
-it takes a number of wait states that depends on the clock ratio (about eight
-``hclk`` cycles at the nominal clocks). Write data is taken in the data phase.
+wait state OKAY. Each register access crosses to the core clock and back
+through two-flop synchronizers, so its wait states depend on the clock ratio:
+at most 7 ``hclk`` cycles plus 9 ``clk`` cycles, which is eleven at the nominal
+clocks. The most is taken by an access that follows another with no idle cycle
+while every synchronizer resolves one edge late; with none late the bound is 5
+``hclk`` plus 7 ``clk`` cycles (eight at the nominal clocks), and an access
+that meets an idle handshake takes at most 5 ``hclk`` plus 5 ``clk`` cycles. Write data is taken in the data phase.
 
 Resets
 ------
@@ -503,10 +513,12 @@ clock. The register bus domain leaves reset on the second rising edge of
 edge of ``clk`` after ``rst_n`` rises, because the core reset is distributed
 through two more register stages. Each reset must be held for at least four cycles of
 ``hclk`` so that the other domain sees it, and ``hresetn`` must then stay high
-for at least two.
+for at least two. ``hclk`` may stop while no register access is open; it
+must run for the cycles that every reset needs.
 
 While the core is in reset, ``lkup_ready``, ``res_valid``, ``dict_tready``,
 ``code_tready`` and ``bmp_tvalid`` are low, from the moment ``rst_n`` falls.
+``code_tready`` rises one cycle after the core leaves reset.
 The core reset clears the page (no valid page), the result queue, every
 search, the code buffer, the bitmap pipeline, the shadow and active ranges,
 the binds, BIND_ERROR and any pending commit. The register bus keeps working.
@@ -517,13 +529,15 @@ effect. The bus side sees the core reset through a two-flop synchronizer in
 ``hclk``. An access that is open when ``rst_n`` falls ends with ERROR, or
 completes normally if the core had already made it, and a read then returns
 the value from before the reset. An access whose address phase comes after
-``rst_n`` falls and before the core leaves reset ends with ERROR. An access
+``rst_n`` falls and before the core leaves reset ends with ERROR, apart from a
+transfer held after a bus reset. An access
 whose address phase comes less than eight ``hclk`` cycles after the core
 leaves reset may still end with ERROR, and then has no effect. Every later
 access completes normally.
 
 While ``hresetn`` is low the register bus is idle with ``ahb_readyout`` high
-and ``ahb_resp`` low, as AHB-Lite requires. Every master must drive
+and ``ahb_resp`` low, as AHB-Lite requires, from the moment it falls and
+before any edge of ``hclk``. Every master must drive
 ``ahb_trans`` IDLE while ``hresetn`` is low, as AHB-Lite also requires,
 because a transfer that the block sees while its bus domain is still in reset
 is taken as one that follows the release. The core domain keeps its state and
@@ -534,7 +548,8 @@ other register changes.
 A transfer is taken from the first rising edge of ``hclk`` after ``hresetn``
 rises, although the bus domain leaves reset only on the second. It is held in
 wait states until the synchronizers have settled, which adds at most three
-``hclk`` cycles, and then completes as stated above.
+``hclk`` cycles, and then ends with ERROR and no effect if the core is still
+seen in reset at that point, and completes normally otherwise.
 
 After either reset ends, the first transfer on any stream or lookup port is
 taken normally in the first cycle in which its valid and ready are both high.

@@ -143,7 +143,9 @@ and the two fence match lengths.
      - 1
    * - Result FIFO and port register
      - ``result_queue``
-     - 2 or more, by the round robin and ``res_ready``
+     - 1 or more for a search result, since an empty lane queue hands the
+       result straight to the port register; 2 or more for an immediate
+       result; by the round robin and ``res_ready``
 
 The ingress stalls when its output cannot leave, which lowers ``lkup_ready``.
 
@@ -391,7 +393,8 @@ the same SRAM waits one cycle in a one-beat staging register. The next write
 goes to the other SRAM, so the staging register always drains, and the buffer
 accepts one beat and delivers one beat in every cycle at any fill level. A
 small flop buffer at the output hides the SRAM read latency. The buffer's
-ready is registered and low only when the buffer is full.
+ready is registered and low only when the buffer is full, and in the first
+cycle after reset.
 
 The filter compares each of the sixteen codes of a beat with the four active
 ranges (``lo <= code < hi``, unsigned), which takes 128 comparators of 16
@@ -551,8 +554,10 @@ transfer at the first rising edge of ``hclk`` after ``hresetn`` rises, while
 the synchronized bus reset stays low for two edges. The slave's state machine
 is therefore reset only at an edge at which the synchronized reset is low, no
 transfer is presented and none was taken at the edge before. Its outputs are
-forced idle (``ahb_readyout`` high, ``ahb_resp`` low) while the synchronized
-reset is low and no transfer was taken at the edge before. A transfer at one
+forced idle (``ahb_readyout`` high, ``ahb_resp`` low) while the ``hresetn``
+pin is low, before any edge of ``hclk`` too, because no flop of the slave
+holds a known value before its first edge in reset; and while the
+synchronized reset is low and no transfer was taken at the edge before. A transfer at one
 of the two edges is taken and held in wait states until the synchronizers
 have settled. AHB-Lite masters drive IDLE while ``hresetn`` is low, so no
 transfer is taken during the reset itself.
