@@ -90,10 +90,13 @@ final-source:
 
 # The pin file is the final's link to the base: the final's floorplan stamp hashes it, so a base
 # rebuild that moves a pin reruns the final from the floorplan, and one that moves none leaves it.
+# It is read from the base's floorplan, where flow/pins.tcl fixes every pin (place_pin), so that
+# the final can be laid out before the base is routed; the final's [frozen] check compares its pins
+# with the base's routed database.
 frozen-pins:
-	$(MAKE) --no-print-directory REVISION=base WORK_HOME=$(BASE_HOME) final
+	$(MAKE) --no-print-directory REVISION=base WORK_HOME=$(BASE_HOME) floorplan
 	@mkdir -p $(WORK_HOME)
-	$(ORFS) run PIN_SOURCE_DB=$(abspath $(BASE_HOME))/results/asap7/spu/base/6_final.odb \
+	$(ORFS) run PIN_SOURCE_DB=$(abspath $(BASE_HOME))/results/asap7/spu/base/2_floorplan.odb \
 		RUN_SCRIPT=flow/write_pins.tcl RUN_LOG_NAME_STEM=2_frozen_pins
 
 synth: $(SOURCE_READY)
@@ -129,8 +132,11 @@ eco: route
 final: eco
 	$(call stage,final,eco,flow/final_report.tcl,$(call config_lines,$(FINAL_SETTINGS)),6_final.gds,do-finish do-gds,layout)
 
+# the final's utilization goal (Specification, Floorplan) is judged here, at its own floorplan: the
+# sign-off command measures only the routed database, whose fill it records without a bound
 check-floorplan: place
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+	$(ORFS) run SCAN_INSERTED_MAX=$(if $(filter final,$(REVISION)),56,) RUN_SCRIPT=scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=3_check_floorplan
 
 utilization slvt-share: place
 	$(ORFS) run RUN_SCRIPT=scripts/$(subst -,_,$@).tcl RUN_LOG_NAME_STEM=3_$(subst -,_,$@)
@@ -173,6 +179,7 @@ SIGNOFF_CORES ?= $(NUM_CORES)
 signoff-revision: final
 	@status=0; \
 	signoff run signoff/spu.toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory utilization slvt-share CHECK_DB=$(abspath $(RESULTS))/6_final.odb || status=1; \
 	slow=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/SS.spef' | head -n 1); \
 	fast=$$(find $(abspath $(SIGNOFF_OUT)) -path '*parasitics/FF.spef' | head -n 1); \

@@ -60,6 +60,12 @@ check {[$floorplan_core dx] == [$core dx] && [$floorplan_core dy] == [$core dy] 
   && abs([um [$core dx]] - $frozen_width) < 0.001 && abs([um [$core dy]] - $frozen_height) < 0.001} \
   [format "core %.3f x %.3f um is the frozen outline; the scan-inserted netlist fills %.2f%% (%s%% at freeze)" \
     [um [$core dx]] [um [$core dy]] $scan_inserted $::env(OUTLINE_UTILIZATION)]
+# the final revision closes at 56%, judged on its own scan-inserted netlist at its floorplan
+if {[info exists ::env(SCAN_INSERTED_MAX)] && $::env(SCAN_INSERTED_MAX) ne ""} {
+  check {$scan_inserted <= $::env(SCAN_INSERTED_MAX)} \
+    [format "the scan-inserted netlist fills %.2f%% of the frozen outline, at most %s%%" $scan_inserted \
+      $::env(SCAN_INSERTED_MAX)]
+}
 set placed [utilization $block]
 check {$placed <= 56.0} [format "utilization %.2f%% after placement repair" $placed]
 

@@ -15,8 +15,9 @@ reason = "the accelerator's tiling fixes the outline and every pin's layer and l
 figure = "bench_rle_bitmap_beats_per_kcycle"
 min = 1000
 
-# standard-cell utilization over the core less the macros, as the floorplan counts it
+# The routed fill over the core less the macros, recorded without a bound: it holds the repair and
+# tree cells. The 56% goal is that of the scan-inserted netlist at the final's own floorplan
+# (Specification, Floorplan), which make check-floorplan judges; this command reads only the routed database.
 [[goal]]
 figure = "standard_cell_utilisation_pct"
 value = "(utilisation_pct * core_area_um2 / 100 - macro_area_um2) * 100 / (core_area_um2 - macro_area_um2)"
-max = 56
