@@ -122,8 +122,36 @@ grt: cts
 
 # A cap on the router's rounds given on make's command line (a measurement run, never the signed-off
 # one) goes into the stamp, so that a later run without it routes again.
+# DETAILED_ROUTE_STOP_MINUTES on make's command line stops the route at the end of the first round
+# past that time (flow/detail_route_steps.tcl), so that a run ends within its session: the database
+# is kept as 5_2_route_part.odb with the hash of its inputs and its state, the stage fails, and the
+# next 'make route' with the same inputs resumes it (flow/route_resume.tcl) instead of starting over.
+REPORTS := $(WORK_HOME)/reports/asap7/spu/$(REVISION)
+ROUTE_INPUTS := flow/detail_route_steps.tcl flow/route_resume.tcl
 route: grt
-	$(call stage,route,grt,flow/detail_route_steps.tcl,$(call config_lines,$(DETAIL_SETTINGS)); echo "$(DETAILED_ROUTE_END_ITERATION)",5_2_route.odb,do-5_2_route,layout)
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(STAMPS)/grt.hash 2>/dev/null; cat $(ROUTE_INPUTS) /dev/null; $(call config_lines,$(DETAIL_SETTINGS)); \
+		echo "$(DETAILED_ROUTE_END_ITERATION)"; echo '$(LAYOUT_DONT_USE_CELLS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RESULTS)/5_2_route.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/route.hash 2>/dev/null)" ]; then \
+		echo "route: inputs unchanged"; exit 0; \
+	fi; \
+	rm -f $(STAMPS)/route.hash $(REPORTS)/5_2_route_state.txt; \
+	if [ -f $(RESULTS)/5_2_route_part.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/route_part.hash 2>/dev/null)" ]; then \
+		start=$$(cut -d' ' -f2 $(STAMPS)/route_part.state); \
+		echo "route: resuming the stopped route before round $$start"; \
+		$(ORFS_LAYOUT) run ROUTE_PART_DB=5_2_route_part.odb DETAILED_ROUTE_START_ROUND=$$start \
+			RUN_SCRIPT=flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume_$$start || exit 1; \
+	else \
+		rm -f $(RESULTS)/5_2_route_part.odb $(STAMPS)/route_part.*; \
+		$(ORFS_LAYOUT) do-5_2_route || exit 1; \
+	fi; \
+	state=$$(cat $(REPORTS)/5_2_route_state.txt 2>/dev/null); \
+	case "$$state" in \
+	complete) rm -f $(RESULTS)/5_2_route_part.odb $(STAMPS)/route_part.*; echo $$hash > $(STAMPS)/route.hash ;; \
+	stopped*) mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_part.odb && echo "$$state" > $(STAMPS)/route_part.state && \
+		echo $$hash > $(STAMPS)/route_part.hash; echo "route: $$state; 'make route' resumes it"; exit 1 ;; \
+	*) echo "route: FAIL, no route state in $(REPORTS)/5_2_route_state.txt"; exit 1 ;; \
+	esac
 
 # the last violations, repaired on the routed database and routed again, then the fill
 eco: route

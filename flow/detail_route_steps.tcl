@@ -7,6 +7,16 @@
 # (runs/route-full.rst), so round 2 is left out.
 # What the router does on its own and this does not: widen later windows after congested ones.
 # A second call (the flow's antenna reroute) is incremental and takes the router's own schedule.
+#
+# A route may stop at the end of the first round that ends DETAILED_ROUTE_STOP_MINUTES or more
+# after it began, so that a run ends within its time; the database is then written as it stands
+# and the state file says where (5_2_route_state.txt: 'stopped NEXT_ROUND VIOLATIONS', else
+# 'complete'). flow/route_resume.tcl continues from that database at DETAILED_ROUTE_START_ROUND.
+# The router keeps its violations only in memory, so a resumed route first makes one pass over the
+# whole die in the router's incremental mode (rip-up mode 3), which reroutes no wired net and finds
+# the violations; the rounds from the start round then rip up only nets at a violation. Tried on
+# the flow's gcd: a route stopped after round 0 with 48 violations and resumed in a second process
+# ended with none, as a route in one process with the same rounds did.
 
 proc drt_schedule {} {
   set s 8
@@ -73,15 +83,38 @@ proc ::detailed_route {args} {
   if {[info exists ::env(DETAILED_ROUTE_SKIP_ROUNDS)]} {
     set skip $::env(DETAILED_ROUTE_SKIP_ROUNDS)
   }
+  set start 0
+  if {[info exists ::env(DETAILED_ROUTE_START_ROUND)] && $::env(DETAILED_ROUTE_START_ROUND) ne ""} {
+    set start $::env(DETAILED_ROUTE_START_ROUND)
+  }
+  set stop_minutes ""
+  if {[info exists ::env(DETAILED_ROUTE_STOP_MINUTES)] && $::env(DETAILED_ROUTE_STOP_MINUTES) ne ""} {
+    set stop_minutes $::env(DETAILED_ROUTE_STOP_MINUTES)
+  }
   set schedule [drt_schedule]
   if {[llength $schedule] != 65} {
     error "detail_route_steps: schedule has [llength $schedule] rounds, not 65"
   }
+  set began [clock seconds]
   ::orfs_detailed_route -single_step_dr {*}$args
+  set left ""
+  if {$start > 0} {
+    # at offset 0: a first step at another offset stopped the router (initDR_mergeBoundaryPin)
+    set step [lreplace [lreplace [lindex $schedule $start] 7 7 3] 1 1 0]
+    puts "detail_route_steps: resumed before round $start, a pass in incremental mode: $step"
+    drt::detailed_route_step_drt {*}$step
+    set left [drt::detailed_route_num_drvs]
+    puts "detail_route_steps: the incremental pass found $left violations"
+  }
+  set state complete
   set round 0
   foreach step $schedule {
-    if {$round > $last} {
+    if {$round > $last || $left eq "0"} {
       break
+    }
+    if {$round < $start} {
+      incr round
+      continue
     }
     if {$round in $skip} {
       puts "detail_route_steps: round $round of the router's schedule left out"
@@ -90,11 +123,19 @@ proc ::detailed_route {args} {
       drt::detailed_route_step_drt {*}$step
       set left [drt::detailed_route_num_drvs]
       puts "detail_route_steps: round $round left $left violations"
-      if {$left == 0} {
-        break
-      }
     }
     incr round
+    set minutes [expr {([clock seconds] - $began) / 60}]
+    if {$left ne "0" && $round <= $last && $stop_minutes ne "" && $minutes >= $stop_minutes} {
+      set state "stopped $round $left"
+      puts "detail_route_steps: stopped after $minutes minutes, before round $round, with $left violations"
+      # the antenna repair and its reroute wait for the finished route
+      set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
+      break
+    }
   }
   drt::step_end
+  set state_file [open $::env(REPORTS_DIR)/5_2_route_state.txt w]
+  puts $state_file $state
+  close $state_file
 }
