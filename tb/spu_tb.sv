@@ -806,10 +806,11 @@ module spu_tb;
     end
   end
 
-  // the master's outputs reset at once, as AHB-Lite requires
+  // the master's outputs reset at once, as AHB-Lite requires, and its write data is no longer held
   always @(negedge hresetn) begin
     bus_reset = 1;
     drive_address(address_request, 0);
+    ahb_wdata <= $urandom;
     if (data_busy) complete_ahb(data_request, 0, '0, 1);
     if (address_busy) complete_ahb(address_request, 0, '0, 1);
     data_busy = 0;
