@@ -503,6 +503,15 @@ this folder gives the details.
      -
      - no wire moved
      - 280 cells swapped to another threshold voltage; 227 failing endpoints (424 before)
+   * - Register bus reset change, base to global route (``grt-reset-fix.rst``)
+     - ``7064499`` (flow of ``ff66ad9``)
+     - global route with the repair rounds, from an empty build (place 4 threads, the rest 7)
+     - -249.8 (lane 2's context bound registers; -51.6 at the end of the flow's repair, -337.7 after its reroute)
+     - -26,845
+     - +10.0
+     - 0
+     - not routed at the record's writing
+     - 106,190 instances; 3,222 hold buffers at the tree; wire 1,587,420 um; final placed at 54.88% (floorplan), 56.19% (placement)
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
