@@ -124,8 +124,10 @@ grt: cts
 # one) goes into the stamp, so that a later run without it routes again.
 # DETAILED_ROUTE_STOP_MINUTES on make's command line stops the route at the end of the first round
 # past that time (flow/detail_route_steps.tcl), so that a run ends within its session: the database
-# is kept as 5_2_route_part.odb with the hash of its inputs and its state, the stage fails, and the
-# next 'make route' with the same inputs resumes it (flow/route_resume.tcl) instead of starting over.
+# is kept as 5_2_route_part.odb with the hash of its inputs and its state, and the stage fails. The
+# next 'make route' starts over; with ROUTE_RESUME=1 and the same inputs it resumes the kept route
+# (flow/route_resume.tcl). On this design a resumed router grew past the machine's memory in both
+# of its modes (runs/route-split.rst), so resuming is not the default.
 REPORTS := $(WORK_HOME)/reports/asap7/spu/$(REVISION)
 ROUTE_INPUTS := flow/detail_route_steps.tcl flow/route_resume.tcl
 route: grt
@@ -136,7 +138,8 @@ route: grt
 		echo "route: inputs unchanged"; exit 0; \
 	fi; \
 	rm -f $(STAMPS)/route.hash $(REPORTS)/5_2_route_state.txt; \
-	if [ -f $(RESULTS)/5_2_route_part.odb ] && [ "$$hash" = "$$(cat $(STAMPS)/route_part.hash 2>/dev/null)" ]; then \
+	if [ "$(ROUTE_RESUME)" = 1 ] && [ -f $(RESULTS)/5_2_route_part.odb ] && \
+		[ "$$hash" = "$$(cat $(STAMPS)/route_part.hash 2>/dev/null)" ]; then \
 		start=$$(cut -d' ' -f2 $(STAMPS)/route_part.state); \
 		echo "route: resuming the stopped route before round $$start"; \
 		$(ORFS_LAYOUT) run ROUTE_PART_DB=5_2_route_part.odb DETAILED_ROUTE_START_ROUND=$$start \
@@ -149,7 +152,7 @@ route: grt
 	case "$$state" in \
 	complete) rm -f $(RESULTS)/5_2_route_part.odb $(STAMPS)/route_part.*; echo $$hash > $(STAMPS)/route.hash ;; \
 	stopped*) mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_part.odb && echo "$$state" > $(STAMPS)/route_part.state && \
-		echo $$hash > $(STAMPS)/route_part.hash; echo "route: $$state; 'make route' resumes it"; exit 1 ;; \
+		echo $$hash > $(STAMPS)/route_part.hash; echo "route: $$state; kept as 5_2_route_part.odb ('make route ROUTE_RESUME=1' resumes it)"; exit 1 ;; \
 	*) echo "route: FAIL, no route state in $(REPORTS)/5_2_route_state.txt"; exit 1 ;; \
 	esac
 

@@ -98,7 +98,9 @@ proc ::detailed_route {args} {
   set began [clock seconds]
   ::orfs_detailed_route -single_step_dr {*}$args
   set left ""
-  if {$start > 0} {
+  # A round that rips up every net needs no list of violations, so the pass is only made before
+  # the rounds that rip up nets at a violation.
+  if {$start > 0 && [lindex $schedule $start 7] != 1} {
     # at offset 0: a first step at another offset stopped the router (initDR_mergeBoundaryPin)
     set step [lreplace [lreplace [lindex $schedule $start] 7 7 3] 1 1 0]
     puts "detail_route_steps: resumed before round $start, a pass in incremental mode: $step"
@@ -107,6 +109,7 @@ proc ::detailed_route {args} {
     puts "detail_route_steps: the incremental pass found $left violations"
   }
   set state complete
+  set first [expr {$start > 0 && $left eq ""}]
   set round 0
   foreach step $schedule {
     if {$round > $last || $left eq "0"} {
@@ -119,6 +122,11 @@ proc ::detailed_route {args} {
     if {$round in $skip} {
       puts "detail_route_steps: round $round of the router's schedule left out"
     } else {
+      if {$first} {
+        # the first step of a process at offset 0, as for the pass above
+        set step [lreplace $step 1 1 0]
+        set first 0
+      }
       puts "detail_route_steps: round $round of the router's schedule: $step"
       drt::detailed_route_step_drt {*}$step
       set left [drt::detailed_route_num_drvs]
