@@ -123,7 +123,7 @@ grt: cts
 # A cap on the router's rounds given on make's command line (a measurement run, never the signed-off
 # one) goes into the stamp, so that a later run without it routes again.
 # DETAILED_ROUTE_STOP_MINUTES on make's command line stops the route at the end of the first round
-# past that time (flow/detail_route_steps.tcl), so that a run ends within its session: the database
+# past that time (flow/detail_route_steps.tcl), so that a run ends within the time it has: the database
 # is kept as 5_2_route_part.odb with the hash of its inputs and its state, and the stage fails. The
 # next 'make route' starts over; with ROUTE_RESUME=1 and the same inputs it resumes the kept route
 # (flow/route_resume.tcl). On this design a resumed router grew past the machine's memory in both

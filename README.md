@@ -9,365 +9,184 @@ per cycle. It is implemented flat as the level `spu` on ASAP7 at 1.0 GHz with
 18 SRAM macros, in one outline that the base revision and the final revision
 (run-length encoded code pages) share.
 
-![Base revision, first pass, routed](runs/first-pass.png)
+![Base revision, global route of the current RTL](runs/grt-reset-fix.png)
 
-The picture is the routed base revision of the first pass (cells in blue,
-flip-flops darker, clock cells red, SRAMs grey), from the run recorded in
-`runs/first-pass.rst`.
+The picture is the base revision's global route at `7064499` (cells in
+blue, flip-flops darker, clock cells red, SRAMs grey), from the run recorded
+in `runs/grt-reset-fix.rst`.
 
 ## Status
 
-The base revision is **not signed off**, and the final revision has not
-been laid out. The only recorded sign-off run (`--record`) of a routed base
-ended `SIGNOFF FAIL`. It ran on branch `first-pass` (`bd9d359`, recorded at
-`50b4fa7` in `runs/signoff.csv`), whose RTL is that of `d0b6976`, before the
-freeze, and whose detailed route was stopped after its first round. What is
-still open, with its figures, stands in `signoff/pending`.
+Neither revision is signed off. The sign-off command has not passed on any
+database; `signoff/pending` lists what is open, keyed to the revision and
+the items that were measured.
 
-The current RTL's detailed route, capped at schedule round 11 with 191
-router violations (`runs/route-steps.rst`), has now been through the whole
-sign-off command twice as a measurement (`runs/eco-routed.rst`). The first
-run, at `d518291`, read 49,182 routing faults and 35,182 DRC markers: the ECO stage ran
-OpenRCX in the process that writes the database, and OpenRCX removes the
-router's 209,243 patch shapes. The stage now extracts a copy in a process of
-its own (`7362fb4`), and the second run, at `7362fb4`, read 154 routing
-faults, 9 DRC markers in 4 rules on the sampled windows, and LVS clean but
-for the router's 26 shorts; `SIGNOFF FAIL`, open: routing, drc, lvs, slack
-(setup -115.6 ps at SS, hold -6.8 ps at FF), clocks (port-register skew
-67.1 ps against 50) and electrical (547 pins over the slew limit at SS).
-Both runs also failed the command's `record` check, which is not on the
-pending list: these measurement runs did not use `--record`, and 8 of their
-figures (setup and hold slack, wire length, cell area, utilization, power,
-exceptions, excepted endpoints) differ from those recorded in
-`runs/signoff.csv` from the first pass. It is rewritten by the recorded run of
-`make signoff`, which has not run on the current RTL.
-The ECO stage's own route cannot run on this machine: its incremental round
-0 over the routed die grew about 3 GB a minute and was stopped by the kernel
-at 20% (49 GB of 47), and jemalloc did not change the growth. The stage
-therefore now repairs by threshold-voltage swaps only, which move no wire
-(`20d1672`): on a copy of the capped route they took setup from -115.6 to
--105.3 ps and TNS from -21.9 to -12.6 ns, with the worst path already in fast
-cells.
+The current RTL (the register bus held idle by the `hresetn` pin from its
+fall, `7064499`) has been taken through global route for the base and
+through placement for the final. The base's global route ends at -249.8 ps
+of setup (TNS -26.8 ns), hold met on the estimates, no overflow
+(`runs/grt-reset-fix.rst`): every lane's cells spread over the whole width of
+the read band, where the Specification's Floorplan puts the lanes in the
+spine, and the worst path crosses the band four times. No routed database of
+this RTL exists. The full detailed route takes longer than the eight hours
+that a run can hold this machine. A route can now stop at a time limit and
+keep its database (`make route DETAILED_ROUTE_STOP_MINUTES=N`; stopped so
+after round 0 it left 63,146 violations), but resuming it grew past the
+machine's memory in both of the router's modes, so a route must still be
+made in one process and the next `make route` starts over
+(`runs/route-split.rst`).
 
-Global route had passed at +20.4 ps on the platform's wire parasitics while
-the route read -115.6 ps. Against this design's extraction the platform's
-values read the 1,476 endpoints within 100 ps of failing 56.6 ps optimistic
-on average (`runs/rc-correlation.rst`); capacitance x1.2 and resistance x1.1
-bring that to -7.1 ps. With those values from placement on (`flow/set_rc.tcl`,
-adopted at `1c1c711`, merged at `069c3e3`), the rebuilt base ends global route
-at -88.4 ps, TNS -4.6 ns, hold -22.4 ps at FF on those estimates (no OCV),
-with no overflow; its repair
-rounds end 44.5 ps short, on a lane-to-arbiter path against which the tree's
-gated branches put 147 ps of skew. It has not been routed.
-An input skid in the final's run-length decoder (`runs/decoder-skid.rst`)
-removed the decoder's path to the code buffer's address but lost 114 ps at
-global route on the pair-end sums, and is not adopted.
+The last routed database, of the RTL before that change, was the base's
+detailed route capped at schedule round 11 with 191 router violations
+(`runs/route-steps.rst`, `2e88e5e`). A whole run of the sign-off command on
+it (a measurement at `7362fb4`, `runs/eco-routed.rst`) ended `SIGNOFF FAIL`
+with 154 routing faults, 9 DRC markers in 4 rules on the sampled windows,
+LVS clean but for the router's 26 shorts, setup -115.6 ps at SS (422
+endpoints), output setup -13.8 ps on `dict_tready`, hold -2.9 ps at SS and
+-6.8 ps at FF, clk port-register skew 67.1 ps against 50, and 547 pins over
+the slew limit at SS; IR drop 1.58% and 158.1 mW (estimates). Its `record`
+check also failed, because a measurement run without `--record` is compared
+with `runs/signoff.csv`, which holds the first pass's figures (rewritten by
+the recorded run of `make signoff`).
 
-Since the first pass the core reset is distributed through registered copies
-(`2ad46a0`, `e72bbec`), which removes the first pass's worst setup class
-at its cause, and the floorplan splits each bank column about a read band at
-mid-height and holds no room for the final revision's decoder (`1fe4bf2`).
-From the clock tree on, repair may now size scan flops up (`01a5a73`,
-`runs/gate-skew.rst`). With that, global route's repair ends at +0.1 ps.
-The project's report after the incremental reroute reads -69.1 ps, TNS
--7.0 ns, with no overflow. Useful skew on the clock gates was tried and lost.
+Closed, each by the run named:
 
-That global route was routed in detail at the router's full round count.
-Round 0 took 60 minutes at 14 threads and left 92,862 violations, half of
-them on M2 (`runs/route-detail-band.rst`). One site of cell padding in
-placement (trial `19b439f`, rejected in `80f21c6`) took round 0 only to
-86,315 with the same share on M2, for 5% more wire, so the faults do not
-come from abutting cells. Freeing the HB delay cells for hold halves the hold
-cells (5,416 to about 2,900), but the repair at global route then ends 45 ps
-short and its reroute congests (GRT-0116); they stay barred
-(`runs/pad-hold-cells.rst`).
+- Testbench, coverage and mutants on both revisions' RTL. At `7064499`,
+  `signoff run --only design,bench,coverage,mutants`: base 14 of 14 bench
+  items, 99.70% of lines, 99.51% of branches; final 99.75%, 99.63%. In CI
+  at `2d58501`, with the bench that drives random write data once `hresetn`
+  falls: mutants base 28 of 30 and 17 of 20, final 29 of 30 and 19 of 20;
+  the survivors are those of `runs/mutants.rst` (clock gates' `reset_q`, the
+  loader's `ready_q`, a crossbar select, a bank's `read_done_q`).
+- Throughput goals: 750 bounds and 1000 bitmap beats per kcycle (base), 1000
+  run-length bitmap beats per kcycle (final), from the bench at `7064499`.
+- Four-state run of both revisions, with the outputs before the first clock
+  edge in reset (`make four-state`, at `7064499`).
+- Utilization: base 52.66% at the floorplan (the outline was sized to 52% at
+  RTL freeze), final 54.88% at its own floorplan with the frozen pins,
+  within its 56% (`make check-floorplan`, at `ff66ad9`).
+- RTL freeze and the fixed outline (264.330 x 203.310 um core, 269.946 x
+  207.630 um die).
+- CI within its 20-minute aim: all 11 steps passed at `50f3f13` in 954 s
+  from a clean clone with an empty HOME, on 15 otherwise idle cores (later
+  commits change only the README and the open items). Earlier at
+  `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route, and at
+  `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
+- On the first pass's routed netlist only (`bd9d359`, RTL before the
+  freeze's two later changes): gate-level runs, both equivalence proofs,
+  structure, crossings, placement and taps, macros, supply grid, power, IR
+  drop, the constraint checks and the scan flush.
 
-The cause found is global route's capacity on M2 and M3. At the platform's
-derate of 0.25 it sees no overflow there, while the detailed router also
-needs those tracks to reach every cell pin. Global route now holds M2 and M3
-back by 0.55 and 0.45 and leaves M6 and M7 whole (`4a6547c`,
-`runs/route-layers.rst`). On the committed tree this moves 38% of the M2
-demand upward, shortens the wire by 2.6% and passes repair with no overflow
-(two other derate sets stopped on GRT-0116). Setup after the last reroute is
--107.5 ps (TNS -9.6 ns, hold -14.4 ps), against -69.1 ps before. The
-detailed route of that global route (run E1c, 12 threads) left 63,562
-violations after round 0 (56 min 47 s) and 15,969 after round 1 (1 h 32 min),
-against 92,862 and, with padding, 27,886. It was stopped at 80% of round 2 (13,541 violations), because
-the route could not end and be signed off within the eight hours available,
-so no fully routed database exists yet. At about an hour and a half a round
-for the first two, a full route takes three hours or more, and the whole
-`make signoff` does not yet fit in one eight-hour run.
+Open:
 
-The same global route was then routed again as the only job of a session
-(`runs/route-full.rst`, at `5ec7d5d`, 14 threads). Rounds 0 and 1 gave
-E1c's counts in the same time (14 threads are no faster than 12 here),
-round 2 left 14,451, and from round 3 on the route converges: 2,052, 797
-and 458 after rounds 3 to 5 (54, 25 and 16 minutes), and 377 at 90% of
-round 6, where it was stopped after 5 h 35 min so that the session could
-end with no run going. There is still no routed database, but the route
-of this global route takes about six hours and ends, so it can run as the
-first and only job of a session, with the ECO, final and sign-off stages
-from the cached route in the next one.
+- A finished detailed route of the current RTL (above), and with it every
+  check of the routed database: routing, DRC, LVS, the timing checks,
+  gate-level runs, equivalence, crossings, power and IR drop on this RTL.
+- Setup: -249.8 ps, TNS -26.8 ns at global route on the correlated wire
+  estimates. The worst path crosses the read band four times inside lane 2,
+  since every lane spreads over the whole band instead of sitting in the
+  spine; the tree's skew adds 44 ps to it (`runs/grt-reset-fix.rst`). A
+  placement region for the lanes, as the Specification's Floorplan places
+  them, has not been tried. The ECO stage repairs a routed database by threshold-voltage swaps
+  only (`ECO_MODE=vt`), since its own route of a whole routed die grew past
+  the machine's 47 GB (`runs/eco-routed.rst`).
+- Hold, clock port-register skew and slew at SS, as measured on the capped
+  route above. The clock tree plan (`runs/cts-plan.rst`,
+  `runs/port-clocks.rst`) was missed by five attempts and stays pending with
+  the committed tree's figures.
+- The final revision's placement repair ends at 56.19% utilization against
+  the floorplan check's own 56% bound on placement (the documented goal, at
+  the floorplan, is met); its layout past placement, the run-length
+  decoder's pair-end sums (about 900 ps of logic from the code buffer's gated
+  output register, `runs/decoder-skid.rst`), and its views and release.
+- Cell growth from synthesis (79,865 cells with the 18 SRAMs) to global
+  route (98,043 without the 8,147 taps), 23% against an aim of about 10%,
+  and the M6 crossings over the innermost west bank column, 1,581 against
+  about 1,250 in the plan (design review R10).
 
-On a newly installed machine, with every cache gone, the base was rebuilt
-from a clean checkout to global route in 1 h 29 min at 7 threads and
-repeated run E1c's figures exactly (`runs/final-global-route.rst`, at
-`d0f5868`). The final revision, taken to global route beside it in a
-scratch build with the base's pin script, passes with no overflow at
--104.6 ps (TNS -3.1 ns, hold met), with 4.4% more cells and 3.0% more wire
-than the base, so its detailed route can be expected to take at least the base's six
-hours. The base's global route was then routed for two rounds only, as a
-measurement (`runs/route-two-rounds.rst`): the counts were E1c's again, and
-the router kept 11.6 of its 12 threads busy through round 1, so a round is
-bound by the routing work in its windows, not by its slowest windows. Six
-of the sign-off command's checks on that two-round route read setup
--196.6 ps at SS on a lane's key-to-context path (606 endpoints; the padded
-trial read -359.8 ps), hold within 7.2 ps of met, 539 slew misses at SS,
-port-register skew 65.8 ps against 50 (116.2 ps on the padded trial), and
-a static drop of 1.58% and 1.14%.
+Not yet checked on the current RTL, and known risks:
 
-The detailed route now gives the router its own schedule one round at a
-time and leaves out round 2, which had taken 77 minutes for a 9% cut
-(`flow/detail_route_steps.tcl`, adopted at `2e88e5e`,
-`runs/route-steps.rst`). On the global route with the repair rounds it
-left 63,209, 16,072 and 2,881 violations after schedule rounds 0, 1 and 3,
-so it converges as before, and rounds 0 to 8 took 4 h 36 min against
-5 h 26 min for rounds 0 to 6 with round 2. Below 500 violations a round
-took about ten minutes and cut the count by only 10 to 25%, so the route
-still does not end within a session. The run was capped at round 11 while
-it ran, so that the session could end with a database: the base's first
-routed database of the current RTL, with 191 router violations, in the
-stage cache and stamped as `DETAILED_ROUTE_END_ITERATION=11`. It is no
-sign-off candidate. The ECO stage now continues such a route (its own
-route steps: round 0 incremental, then the rounds at violations) and
-routes on while the router's report lists violations; it has not yet run
-on this database.
+- The `hresetn` pin now reaches `ahb_readyout` and `ahb_resp` through one
+  gate. With the specification's output budget (900 ps of the bus period) and
+  its 1 ns bound on `set_max_delay`, that path has 100 ps; it read -20.7 ps
+  at placement before repair and is met after the tree's repair (+5.35 ps
+  on `ahb_resp` and +14.87 ps on `ahb_readyout` at the end of global route,
+  SS, no OCV), a thin margin for the sign-off corners with OCV. The sign-off
+  command's crossings check, whose reset scheme lets a raw reset reach only
+  synchronizer chains, passed on this run's tree database (6 of 6 items; a
+  measurement with a scratch configuration naming `4_cts.odb`), not yet on
+  a routed netlist.
+- A route resumed from its saved database worked on the flow's small gcd
+  example but grew past this machine's memory on this design, in both of the
+  router's modes (`runs/route-split.rst`); so does the ECO stage's own route
+  on a routed database (`runs/eco-routed.rst`). The full route does not fit
+  in one eight-hour run, so no detailed route of any RTL has ended without
+  violations.
 
-Global route now repairs again on its own final routes
-(`flow/grt_repair.tcl`, `runs/grt-repair-rounds.rst`, adopted at `a74ee9a`).
-The flow's repair ended within 3.1 ps, but legalising its cells and
-rerouting their nets left -107.5 ps, on a buffer that drove 53.7 fF; the
-same path read -196.6 ps on the two-round route. Up to three more rounds of
-repair on the global routes, with a setup margin of 20 ps in these rounds,
-each legalised and rerouted, took setup to +20.4 ps, TNS to 0 and hold to
-+4.9 ps, for 42 more cells and no overflow, in 6 minutes. At a margin of 0
-the incremental reroute congested; the stage then routes the whole die
-again and repairs on the new routes (at margin 0 that came back to
--0.9 ps in three rounds). Round 0 of the detailed route of it, as a
-measurement, left 63,209 violations (E1c 63,562) in 58 min 52 s at 12
-threads, and its extraction read -104.8 ps (TNS -18.6 ns, hold -9.1 ps);
-the full route has not run. On the final revision's scratch build the same rounds took global
-route from -104.6 to -63.4 ps (TNS -3.1 to -0.3 ns, hold +10.0 ps); its
-worst paths run from the run-length decoder to the address of one code
-buffer SRAM, whose last net reaches the macro at 320.5 ps of slew, so the
-decoder's placement is open.
+## Targets
 
-A fifth attempt at the clock plan gave the port registers clock buffers or
-gate copies of their own after the tree (`runs/port-clocks.rst`). Taps high in
-the tree delayed whole subtrees, and the worst port register ended 86.3 ps
-from the mean against 55.8 ps before, so it is not adopted. The same record
-breaks the hold cells down: 1,460 of 5,416 sit on scan-chain SI hops and
-1,297 behind input ports.
-
-Two more attempts to make the route lighter were measured to global route
-at `b5b63f7`, 7 threads each, and neither is adopted. Leaving gated nets of
-at most 15 registers to their gate (`CTS_DIRECT_GATE_SINKS`, kept in
-`flow/pre_cts.tcl` and left unset; `runs/cts-lean.rst`) took 2,323 of the
-6,643 clock cells out (the tree builder gives every gated net an H-tree,
-three BUFx12f for as few as three registers) with the tree's spread about
-unchanged, but it brought the other gates' clock pins 30 ps earlier and the
-setup repair at global route stalled at -107.7 ps on a gate enable; it was
-stopped. A placement density of 0.60 instead of 0.65
-(`runs/place-density.rst`) lengthened the wire by 3.7%, raised the demand
-on M2 and M3, added 681 hold buffers and left the tree's repair 56.8 ps
-short; it was stopped at global route. Neither changes the cell count by
-more than a few percent, so the detailed route stays at about an hour and a
-half a round. Nor can the route be split into two runs: a `detailed_route`
-on a database saved after two rounds began round 0 again over the whole die,
-three times slower than a fresh one and with 12 GB more memory
-(`runs/route-resume.rst`, at `55d419b`, stopped at 30% of round 0).
-
-That two-round route is the first routed database of the current RTL. It
-is no sign-off candidate (routing unfinished, padding rejected), but six of
-the sign-off command's checks were run on it as a measurement (`signoff run
---only parasitics,slack,clocks,electrical,power,ir` on the route of trial
-`19b439f`, `runs/signoff-padded-trial.rst`): hold is met in both modes at SS and FF
-(worst +0.5 ps), where the first pass missed by 63.5 and 69.4 ps; static
-drop is 1.08% and 1.09%; the port registers' clock skew is 116.2 ps
-against 50 (first pass 118.1); setup misses by 359.8 ps at SS on the route's
-detours over the padded placement; 905 pins miss the slew limit at SS, on
-the detours and on HB delay cells driving long wires.
-
-The ECO stage on the routed database (`make eco`, `flow/eco.tcl`) is
-written. It was tried on an older routed database, of the RTL before the
-reset change and routed to round 0 only. Its OpenRCX extraction read
--385.6 ps there, the figure of the first pass's sign-off run. Its repair and its legalisation of only the new and
-resized cells ran through (3 buffers removed, 26 added, 532 resized, 769
-hold buffers, 1,942 cells placed). A whole global route then routed only the
-4,108 nets whose pins had changed. The detailed router started, logged
-DRT-1231 (a pin without an access point) on three pins and went on. It was
-stopped at 10% of round 0 (`runs/eco-trial.rst`). So no ECO round has yet
-reached a routed database.
-
-The final revision is built by `make` from `eco/final/` and passes the
-testbench with run-length pages.
+Each figure names its run and commit; older ones are of the RTL before the
+register bus reset change unless the row says otherwise. Slack through an
+SRAM rests on the typical-only SRAM views with a 10% derate, so every such
+figure, IR drop and power are estimates. `runs/runs.rst` lists every flow
+run, and each record in `runs/` gives its details.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lookup throughput | at least 750 bounds per kcycle | 750.0 | bench `test=workload,seed=1`, `signoff run --only design,bench` at `91670dd` (base and final) |
-| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 | as above |
-| Run-length filter throughput (final) | at least 1000 bitmap beats per kcycle | 1000.0 | bench of the final, `signoff run -D revision=final --only design,bench` at `91670dd` |
-| Testbench | every run passes | 10 of 10 runs pass on the base and on the final | `signoff run --only design,bench` at `91670dd` |
-| Gate-level runs | every run passes on the synthesized and the final netlist | 20 of 20, from three random starts and from all ones | sign-off run, `bd9d359` (not run since the reset change) |
-| Equivalence | RTL, synthesized and final netlists agree | both proofs pass | sign-off run, `bd9d359` (not run since the reset change) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 of 30, 17 of 20; final 29 of 30, 19 of 20 | base: CI at `2ae09a1` and `6a71c7f`; final: `signoff run -D revision=final --only design,bench,mutants` on the testbench of `6a26268` (`runs/final-revision.rst`); three of the base's five survivors proved equivalent at the ports, two without proof (`formal/`, `runs/mutants.rst`, proofs run one by one at `350d354`; `make mutant-proofs` passed at `b5b63f7` in 26 min 20 s) |
-| Coverage | 90% of lines and branches | base 99.7% of lines, 99.5% of branches; final 99.75% of lines, 99.63% of branches | base: CI at `6a71c7f`; final: `signoff run -D revision=final --only coverage` on the RTL of `91670dd`, before the rate test |
-| Synthesized cells | 80,000 planned | 79,658 (base, with the reset copies) | `make synth` at `e72bbec` |
-| SLVT share | at most 32% of cells | 7.6% routed | `scripts/slvt_share.tcl` on the first pass, `bd9d359` |
-| Utilization | outline fixed at RTL freeze with the base at 52%; the final at most 56%, both at the floorplan, scan-inserted netlist with taps | base 51.94% at freeze, 52.54% with the reset copies added after it (the outline stays); final 54.78% (floorplan of the patched RTL in a scratch build, with the base's pin script in place of the frozen pins); 63.73% routed in the first pass | `runs/rtl-freeze.rst`, `ae7b304`; `scripts/check_floorplan.tcl` on the floorplan of `2ae09a1`; `runs/first-pass.rst` |
-| Final revision area | at most 56/52 of the base | 1.072 at synthesis (estimate) | `runs/final-revision.rst`, `91670dd` |
-| Outline | 1.3:1, die at most 56,049 um2 | 264.330 x 203.310 um core, 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS with OCV, `func` | no negative slack | global route with the correlated wire parasitics: -88.4 ps, TNS -4.6 ns (estimate, no OCV); capped route of the current RTL (a measurement): -115.6 ps, TNS -21.89 ns, 422 endpoints, a lane's key to result path whose long nets carry 26 to 33% more capacitance than global route estimated; output setup -13.8 ps on `dict_tready`; global route with the repair rounds: round 0 of its detailed route (a measurement) -104.8 ps, TNS -18.6 ns at the ECO stage's extraction (no OCV), +20.4 ps at global route (`runs/grt-repair-rounds.rst`, `e0f266b`, `a74ee9a`); adopted flow's two-round route (a measurement): -196.6 ps, TNS -42.6 ns, 606 endpoints, a lane's key to context bound register; padded trial's two-round route (a measurement, rejected placement): -359.8 ps, TNS -129.3 ns, a lane's key to context row registers; first pass -385.6 ps (reset to clock-gate enables); at global route with the reset copies, the read band and sized scan flops, +0.1 ps at the end of repair and -69.1 ps after the incremental reroute (TNS -7.0 ns; a lane's key-to-result path, capture clock 118 ps before launch), no OCV | `runs/rc-correlation.rst` at `1c1c711`; `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `signoff run --only` on the two-round route at `d0f5868` (`runs/route-two-rounds.rst`); sign-off run, `bd9d359`; `make grt` on `64c4838` with the flow changes committed in `01a5a73` (skew rounds 0 set in the environment), `flow/route_report.tcl` (`runs/gate-skew.rst`); `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`) |
-| Hold, `func` | no negative slack | capped route (a measurement): -2.9 ps at SS on one SRAM read register, -6.8 ps at FF on two endpoints; adopted flow's two-round route (a measurement): -0.6 ps at SS on one endpoint, -7.2 ps at FF on four, the same in `shift`; current RTL, on the padded trial's two-round route (a measurement, no sign-off): met at SS and FF, worst +0.5 ps; first pass -63.5 ps at SS, -69.4 ps at FF | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only parasitics,slack,clocks,electrical,power,ir` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
-| Setup and hold, `shift` | no negative slack | capped route (a measurement): setup met (+955.5 ps at SS), hold as in `func`; current RTL on the padded trial's route (a measurement): setup and hold met at SS and FF; first pass: hold -63.5 ps at SS (an SRAM read register); `scan_out[15]` output hold +179.1 ps with the bus-clock budget (was -167.3 ps) | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); `signoff run --only slack` on the first pass's database with the constraints of `5578d33` and of the scan output budget (`runs/scan-out-budget.rst`) |
-| Clock port skew and slew | 50 ps at the ports, 60 ps of slew | capped route (a measurement): 67.1 ps at SS, 47 of 1,286 port registers over, 62.6 ps at TT, 61.1 ps at FF; clock slew 41.5 ps; adopted flow's two-round route (a measurement): 65.8 ps at SS, 49 of 1,286 port registers over, clock slew met; current RTL on the padded trial's route (a measurement): 116.2 ps at SS, 37 of 1,286 port registers over, clock slew met; first pass 118.1 ps, 60.24 ps on one pin at TT | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
-| Clock insertion and spread | measured (plan: about 300 ps, 60 ps) | committed tree: 429.0 to 542.7 ps at SS over 23,877 register pins, mean 482.9 ps, 94.4 ps from the 1st to the 99th percentile (placement estimate); 415.3 to 559.2 ps, 110.8 ps, on the tree of `e72bbec`; four rebuilt trees and a port-register repair after the tree missed the plan | `scripts/clock_skew.tcl` on run A's `4_cts.odb` (the committed flow's tree), run at `b5b63f7` (`runs/cts-lean.rst`), and on the tree of `e72bbec`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
-| Global route overflow | none before detailed routing | 0 with the correlated wire parasitics (capacitance x1.2, resistance x1.1): setup -88.4 ps, TNS -4.6 ns, hold -22.4 ps at FF on those estimates after the repair rounds; 0 after repair with M2 and M3 held back (0.55, 0.45) and M6, M7 whole, and after the added repair rounds: +20.4 ps, TNS 0, hold +4.9 ps at global route (no OCV); before the rounds -107.5 ps, TNS -9.6 ns, hold -14.4 ps after the last reroute; two other derate sets ended with 1 and 3 overflows | `make grt NUM_CORES=7` at `1c1c711` (`runs/rc-correlation.rst`); `make grt NUM_CORES=7` at `a74ee9a` on the base's cached tree (`runs/grt-repair-rounds.rst`); `make grt` on run A's tree with the derates of `4a6547c` (run E1c, `runs/route-layers.rst`) |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,442 at global route with the read band and sized scan flops (1,418 before them, 1,585 in the first pass) | `flow/route_report.tcl` in `make grt` on `64c4838` with the flow changes of `01a5a73` (`runs/gate-skew.rst`) |
-| Detailed routing | no violation | the sign-off command's check of the capped route: 154 faults (46 shorts) with the router's patches kept, 49,182 while the ECO stage dropped them; single steps of the router's schedule with its round 2 left out, on the global route with the repair rounds: 191 router violations after schedule round 11, where the run was capped so that the session could end with a database (63,209 after round 0, 16,072 after round 1, 2,881 after round 3, 540 after round 6; 5 h 10 min at 12 threads; no sign-off DRC run on it); global route with the repair rounds: 63,209 router violations after round 0 (a measurement, 58 min 52 s at 12 threads, `runs/grt-repair-rounds.rst` at `e0f266b`); current RTL with the adopted derates: 63,562 router violations after round 0, 15,969 after round 1, 14,451 after round 2, 2,052, 797 and 458 after rounds 3 to 5, 377 at 90% of round 6, stopped after 5 h 35 min (no database); before them 92,862 after round 0; first pass: 61,850 in the sign-off check, 3,325 shorts (round 0 only); repeated to the violation after rounds 0 and 1 on a new machine (59 min 17 s and 1 h 32 min 49 s at 12 threads, 11.6 threads busy in round 1) | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement and at `d518291`; `make route NUM_CORES=12` at `2e88e5e` (`runs/route-steps.rst`); `make route NUM_CORES=14` on run E1c's cache at `5ec7d5d` (`runs/route-full.rst`) and `make route NUM_CORES=12` on run E1c (`runs/route-layers.rst`); `make route NUM_CORES=14` on the flow of `01a5a73` (`runs/route-detail-band.rst`); sign-off run, `bd9d359`; `make final NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1 ECO_ROUNDS=0` at `d0f5868` (`runs/route-two-rounds.rst`) |
-| DRC | clean | capped route (a measurement): 9 markers in 4 rules on 114 of 567 windows (35,182 with the patches dropped); first pass 2,807 markers in 19 rules, 114 of 567 windows | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; sign-off run, `bd9d359` |
-| LVS | clean | capped route (a measurement): the router's 26 shorts, every other item passes; first pass: shorts from the router, every other item passes | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; sign-off run, `bd9d359` |
-| Static IR drop | at most 3% per rail | capped route: 1.58% (11.05 mV, estimate); adopted flow's two-round route: 1.58% `VDD`, 1.14% `VSS` (estimates); current RTL: 1.08% `VDD`, 1.09% `VSS` on the padded trial's route; first pass 1.68% (estimates: SRAM power as their views state, supply fed over the M9 pins) | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `runs/route-two-rounds.rst`, `d0f5868`; as for hold above; sign-off run, `bd9d359` |
-| Power | measured | capped route: 158.1 mW, 122.1 mW in the SRAMs (estimates); adopted flow's two-round route: 158 mW (estimate); current RTL on the padded trial's route: 158.5 mW; first pass 162.0 mW, 121.9 mW of it in the SRAMs (estimates) | `signoff run` on the capped route at `7362fb4` (`runs/eco-routed.rst`), a measurement; `runs/route-two-rounds.rst`, `d0f5868`; `signoff run --only` on the route of trial `19b439f` (`runs/signoff-padded-trial.rst`); sign-off run, `bd9d359` |
-| Four-state reset run | no control output unknown after reset | pass, 18,657 samples | `scripts/four_state.sh` at `e72bbec` |
-| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops, 1,734 cycles, on the routed database | `scripts/scan_flush.sh` on `6_final.odb`, `bd9d359` |
-
-SRAM timing in these figures rests on the typical-only SRAM views with a 10%
-derate, so every slack through an SRAM is an estimate.
-
-Closed: the testbench,
-mutant and coverage checks on both revisions' RTL,
-the throughput goals, the four-state run, RTL freeze and the fixed outline,
-and CI within its 20-minute aim (799 s at `730851d`, 789 s at `9b5eb20`, 743 s at `a208973`, 837 s at `39e9cfd`, 843 s at `f4038e9`).
-On the first pass's routed netlist (before the reset change): the gate-level
-runs, both equivalence proofs, structure, crossings, placement and taps,
-macros, the supply grid, power, static IR drop within its limit, the
-constraint checks and the scan flush.
-
-Open: everything that needs a finished routed database of the current RTL and
-floorplan, in particular a full detailed route (in single steps without
-round 2 it stood at 191 violations after schedule round 11 and 5 h 10 min,
-`runs/route-steps.rst` at `2e88e5e`, the database cached and stamped as capped;
-with the router's own schedule it
-was at 377 violations at 90% of round 6
-after 5 h 35 min, `runs/route-full.rst` at `5ec7d5d`), so the route does not
-fit in one eight-hour run with the rest of the flow, and a route continued
-from a saved database is slower still, `runs/route-resume.rst` at
-`55d419b`; its rounds are bound by their work, not by their slowest
-windows, `runs/route-two-rounds.rst`); a `make signoff` from a clean
-checkout within one session (about 1 h 30 min to global route, six hours
-of detailed route, then the ECO, final and sign-off stages);
-setup after detailed routing (the capped route reads -115.6 ps where global
-route read +20.4 ps on the platform's wire parasitics; on the correlated
-parasitics global route itself does not close, see above) and the ECO
-stage's rerouting part, whose incremental route of the whole die does not
-fit in the machine's 47 GB (`runs/eco-routed.rst`); the final revision's
-pair-end sums in the run-length decoder, about 900 ps of logic from the code
-buffer's gated output register (`runs/decoder-skid.rst`); 20% cell growth from synthesis (79,658) to global
-route (95,559, run E1c; taps aside in both), against the aim of about 10% (a tree without branches on small
-gated nets and a lower placement density each changed it by a few percent
-and cost setup, runs XA and XB at `b5b63f7`, `runs/cts-lean.rst`,
-`runs/place-density.rst`); hold in `func` and `shift` (met on
-the padded trial's two-round route, a measurement); the
-clock tree, where five attempts missed the plan; 5,416 hold buffers at the
-tree with the read band against 3,099 without, whose cause is not found
-(freeing the HB delay cells halves them; not adopted yet); the
-M6 crossings, 15% above the plan's budget; run-length pages whose pairs
-straddle decoded beats out of step, which the final passes at half rate
-(stated in its interface); and the final revision's layout, views and
-release.
-
-CI passed all 8 steps from a clean clone with an empty HOME at `730851d` in
-799 s with all 15 cores on an otherwise idle machine (later commits change
-only the README), at `9b5eb20`
-(the flow with the correlated wire parasitics) in 789 s with all 15 cores
-on an otherwise idle machine, at `a208973` in
-743 s with all 15 cores on an otherwise idle machine, at `39e9cfd` in
-837 s with all 15 cores on an otherwise idle machine, and at `f4038e9` in
-843 s with all 15 cores (`CI_CORES` unset) on an otherwise idle machine,
-within the 20-minute aim: the sign-off command's function checks took 422 s
-and the flow through placement 702 s beside them, then the placed-database
-check, the early sign-off run and the floorplan check 89, 138 and 71 s side
-by side. It passed at `c4602a2` in
-943 s with `CI_CORES=8`, beside two global-route runs of 7 threads, with the
-three checks of the placed database side by side (83, 219 and 68 s; the
-early run had 3 cores). Before that change, with those three checks one
-after another, it passed at `6cf3f9d` in 1,211 s and at `23829cc` in
-1,294 s with `CI_CORES=14` on an otherwise idle machine, over the 20-minute
-aim (placement took 918 s, against 719 s in the run below; the cause was not
-looked into), and at `d0f5868` in
-979 s with `CI_CORES=7` on a newly installed machine, beside the flow's
-rebuild from a clean checkout at 7 threads, and at `548a62f` in
-963 s with `CI_CORES=14` on an otherwise idle machine (later commits change
-only the README), and at `5edaa7c` in 961 s. It passed at `55d419b` in 1,082 s, where the sign-off
-command's function checks took 469 s, the flow through placement 772 s beside
-them, the placed-database check 98 s, the early sign-off run 125 s and the
-floorplan check 84 s; before that at `5a31354` in 1,015 s, at `c182baf` in
-962 s, at `bbfc597` in 973 s and at `896ede0` in
-915 s with `CI_CORES=8` beside another run's global route, within the
-20-minute aim (1,200 s). That commit made the placement
-report (its congestion global route took 11.5 of placement's 21 minutes at
-7 threads) a stage of its own, `make place-report`, which the tree waits for
-and CI's `make place` does not. Before it every CI run missed the aim
-(1,908 s at `0959d82` on 14 cores). At `c182baf` the flow through placement
-took 685 s beside the sign-off command's function checks, then the
-placed-database check 89 s, the early sign-off run 110 s and the floorplan
-check 73 s. The same run at `a50d9d0` failed only the floorplan
-check, on the fill of 52.54% against the 52% that sized the outline; that
-check now holds the frozen outline and reports the fill. The base's surviving mutants are
-two `reset_q` registers of clock gates stuck at 1, the dictionary loader's
-`ready_q` stuck at 1, a crossbar return select's reset value and a bank's
-`read_done_q` stuck at 1. By reading the RTL, none of them changes a port,
-since each changes only registers that are written before they are read, so
-no directed test can kill them. Equivalence proofs
-(`make mutant-proofs`, `runs/mutants.rst`) cover both clock gates and the
-crossbar select. The loader's and the bank's survivors rest on page loads and
-searches never meeting in one bank, and have no proof.
-
-No single run has gone from a clean checkout to GDS. The stages that built
-the first pass took about 4 h 30 min in all, most of it in global routing
-with repair (2 h 17 min at 4 threads) and round 0 of detailed routing
-(59 min at 14 threads, 44 GB); `runs/first-pass.rst` gives each stage.
+| Lookup throughput | at least 750 bounds per kcycle | 750.0 | bench `test=workload,seed=1`, `signoff run --only design,bench`, `7064499` |
+| Filter throughput | at least 1000 bitmap beats per kcycle | 1000.0 (base and final) | as above, and `-D revision=final` |
+| Testbench | every run passes | 10 of 10 runs on each revision | as above |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | base 28 and 17, final 29 and 19; the survivors are those of `runs/mutants.rst` (three proved equivalent at the ports by `make mutant-proofs`, at `b5b63f7`) | CI, `2d58501` |
+| Coverage | 90% of lines and branches | base 99.70%, 99.51%; final 99.75%, 99.63% | `signoff run --only coverage`, `7064499` |
+| Four-state reset run | no control output unknown after reset | pass, 840 samples before the first clock edge, 18,657 after reset, both revisions | `make four-state`, `7064499` |
+| Utilization | base 52% at RTL freeze, final at most 56%, scan-inserted netlist with taps at the floorplan | base 52.66% (53.82% after placement repair); final 54.88% (56.19% after placement repair, over the floorplan check's own 56% on placement) | `make check-floorplan`, `ff66ad9` |
+| Synthesized cells | 80,000 planned | 79,865 (base) | `make synth`, `7064499` |
+| Outline | 1.3:1, die at most 56,049 um2 | 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
+| Setup at SS, `func` | no negative slack | global route: -249.8 ps, TNS -26.8 ns (correlated estimates, no OCV); capped route of the RTL before the reset change: -115.6 ps, TNS -21.89 ns, 422 endpoints, -105.3 ps after the ECO stage's threshold-voltage swaps on a copy | `make grt`, `7064499` (`runs/grt-reset-fix.rst`); `signoff run` at `7362fb4` and the ECO stage at `20d1672` (`runs/eco-routed.rst`) |
+| Hold, `func` and `shift` | no negative slack | global route: met at SS and FF, worst +10.0 ps (estimates, `func`); capped route: -2.9 ps at SS, -6.8 ps at FF | as above |
+| Clock port skew and slew | 50 ps at the ports, 60 ps of slew at TT | capped route: 67.1 ps at SS (47 of 1,286 port registers over), 62.6 at TT, 61.1 at FF; clock slew 41.5 ps | `signoff run` at `7362fb4` |
+| Clock tree | plan: about 300 ps of insertion, 60 ps of spread | 3,222 hold buffers at the tree; insertion and spread not measured on this tree (the worst path's launch clock at 504 ps, capture at 460 ps); the committed tree on an earlier RTL: 429.0 to 542.7 ps over 23,877 register pins, 94.4 ps from the 1st to the 99th percentile (placement estimate, `runs/cts-lean.rst`, `b5b63f7`); five rebuilt trees missed the plan | `make grt`, `7064499`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,581 at global route | `make grt`, `7064499` (`runs/grt-reset-fix.rst`) |
+| Global route overflow | none before detailed routing | 0, wire 1,587,420 um | `make grt`, `7064499` |
+| Detailed routing | no violation | current RTL: 63,146 router violations after round 0, where a run stopped at its time limit (70 min at 12 threads); its resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=45` at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
+| DRC, LVS | clean | capped route: 9 DRC markers in 4 rules on 114 of 567 windows; LVS: the router's 26 shorts, every other item passes | `signoff run` at `7362fb4` |
+| Slew, capacitance | Liberty's and the SDC's limits | capped route: 547 pins over the slew limit at SS (worst 484.4 ps), one over the capacitance limit | `signoff run` at `7362fb4` |
+| Static IR drop | at most 3% per rail | capped route: 1.58% (estimate) | `signoff run` at `7362fb4` |
+| Power | measured | capped route: 158.1 mW, 122.1 mW of it in the SRAMs (estimates) | `signoff run` at `7362fb4` |
+| SLVT share | at most 32% of cells | 7.6% routed (first pass) | `scripts/slvt_share.tcl`, `bd9d359` |
+| Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops on the first pass's routed database | `scripts/scan_flush.sh`, `bd9d359` |
 
 ## RTL freeze
 
 The RTL is frozen at commit `ae7b304`, and the outline with it
-(`OUTLINE_CORE_SIZE` in `flow/config.mk`). The last change before the freeze
-came from the second plan review (design review R15 to R20), whose six cases
-became directed tests: five held on the design as it stood, and one (R17, a
-register write at the first `hclk` edge after `hresetn` rose) failed and was
-fixed in the register-bus slave. The routed databases of `runs/first-route.rst`
-and `runs/first-pass.rst` predate the freeze. After the freeze, the RTL changed once, with the
-first pass's sign-off report as the reason: the core reset is distributed
-through registered copies (design review R21, `runs/reset-distribution.rst`),
-because its single synchronizer register missed setup by 385.6 ps at 1,522
-clock-gate enables. The outline stays as frozen.
+(`OUTLINE_CORE_SIZE` in `flow/config.mk`). It has changed twice since, each
+time for a fault that a check found: the core reset is distributed through
+registered copies, because its single synchronizer register missed setup by
+385.6 ps at 1,522 clock-gate enables in the first pass's sign-off run
+(design review R21, `runs/reset-distribution.rst`); and the `hresetn` pin
+forces the register bus idle, because its outputs were unknown from
+power-up until the first `hclk` edge in reset (`7064499`). The outline
+stays as frozen.
 
 ## Building and testing
 
 The project needs the machine's sign-off command `signoff` (version 1.6d),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in),
 Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 kit comes with
-OpenROAD-flow-scripts; no kit file is copied into the repository.
+OpenROAD-flow-scripts; no kit file is copied into the repository. Only
+`SIGNOFF PASS` from `signoff` is a sign-off.
 
 The test command, which CI runs, is:
 
     sh .ci/run
 
-It runs the lock, design, testbench, mutant and coverage checks of the
-sign-off command, the reference model's tests, the flow through global
-placement with a check of the placed database, the early sign-off run on
-that database, and the floorplan and scan check.
+It runs the lock check; the reference model's tests; the four-state run of
+both revisions (the final's sources made from the base with `eco/final/`,
+which fails if the patch no longer applies); the sign-off command's design,
+testbench, mutant and coverage checks of the base and then of the final;
+the flow through global placement with a check of the placed database; the
+early sign-off run on that database; and the floorplan and scan check.
+`CI_CORES` sets the cores it uses (default all).
 
 `make mutant-proofs` runs the equivalence proofs of the surviving mutants
 outside CI (26 min 20 s on one core at `b5b63f7`, where it passed).
@@ -375,28 +194,36 @@ outside CI (26 min 20 s on one core at `b5b63f7`, where it passed).
 The flow stages are Makefile targets that rerun when the content of their
 inputs changes: `make synth`, `make floorplan`, `make place`, `make
 place-report` (placement timing, congestion estimate, M6 crossings and
-picture), `make cts`,
-`make grt`, `make route`, `make eco` (setup repair on the routed database's
-extracted parasitics by threshold-voltage swaps, which move no wire, then the
-fill; `ECO_MODE=route` repairs freely and routes again, which does not fit in
-this machine's memory) and `make final`. They build the base revision in
-`build/base`; with `REVISION=final` they build the final revision in
-`build/final` from a copy of the RTL with `eco/final/` applied, placed in the
-frozen outline with every pin read from the base's routed database. `make
-gds` builds both, and `make signoff` signs off the base and then the final
-(`signoff run signoff/spu.toml -D revision=final` for the final alone). `build/` may be a link to a cache
-folder. `make views` writes the hand-off views (GDS, abstract LEF, Liberty
-for each corner, netlist, SPEF, SDC) one corner a session, and `make signoff`
-builds everything to GDS, runs the sign-off command with `--record` and then
-the project's own scripts: utilization, SLVT share, clock skew on the
-extracted parasitics, the scan flush on the routed database and the
-four-state run. Both ran to their end on the first pass (`runs/first-pass.rst`),
-where `make signoff` ended with an error because the sign-off run failed. A
-capped detailed route, as in the first pass, is set by
-`DETAILED_ROUTE_END_ITERATION` in `flow/config.mk` or on make's command line
-(a measurement, never the signed-off run); the route stamp covers both.
-`make pin-table` writes `doc/pins.csv`, every signal pin's edge, layer and
-location, from the floorplan.
+picture), `make cts`, `make grt`, `make route`, `make eco` (setup repair on
+the routed database's extracted parasitics by threshold-voltage swaps, which
+move no wire, then the fill; `ECO_MODE=route` repairs freely and routes
+again, which does not fit in this machine's memory) and `make final`. They
+build the base revision in `build/base`; with `REVISION=final` they build
+the final revision in `build/final` from a copy of the RTL with `eco/final/`
+applied, placed in the frozen outline with every pin copied from the base's
+floorplan (where the pin script fixes them; the final's sign-off compares
+them with the base's routed database). `build/` may be a link to a cache
+folder.
+
+`make route DETAILED_ROUTE_STOP_MINUTES=N` ends the detailed route at the
+first round boundary past N minutes and keeps its database as
+`5_2_route_part.odb`; the stage then fails, and the next `make route` starts
+over. `make route ROUTE_RESUME=1` resumes the kept route instead, which on
+this design grew past the machine's memory (`runs/route-split.rst`). A capped
+route (`DETAILED_ROUTE_END_ITERATION`, a measurement and never the signed-off
+run) goes into the route's stamp.
+
+`make check-floorplan` checks the outline, the macros and the utilization
+(with `REVISION=final`, the final's 56% at its floorplan). `make gds` builds
+both revisions, and `make signoff` builds everything to GDS and runs, for
+the base and then the final, the sign-off command with `--record` and the
+project's own scripts: the floorplan check, utilization, SLVT share, clock
+skew on the extracted parasitics, the scan flush on the routed database and
+the four-state run (`signoff run signoff/spu.toml -D revision=final` for the
+final's sign-off alone). `make views` writes the hand-off views (GDS,
+abstract LEF, Liberty for each corner, netlist, SPEF, SDC) one corner a
+session. `make pin-table` writes `doc/pins.csv`, every signal pin's edge,
+layer and location, from the floorplan.
 
 ## Repository
 
