@@ -69,7 +69,7 @@ Closed, each by the run named:
   207.630 um die).
 - CI within its 20-minute aim: all 11 steps passed at `50f3f13` in 954 s
   from a clean clone with an empty HOME, on 15 otherwise idle cores (later
-  commits change only the README and the open items). Earlier at
+  commits change only the README, the open items and a Makefile comment). Earlier at
   `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route, and at
   `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
 - On the first pass's routed netlist only (`bd9d359`, RTL before the
