@@ -512,6 +512,15 @@ this folder gives the details.
      - 0
      - not routed at the record's writing
      - 106,190 instances; 3,222 hold buffers at the tree; wire 1,587,420 um; final placed at 54.88% (floorplan), 56.19% (placement)
+   * - Route stopped at a time limit, then resumed (``route-split.rst``)
+     - ``2d58501`` (stop), ``50f3f13`` (resume at round 1)
+     - detailed route round 0 at 12 threads, stopped there after 70 min (40.7 GB); two resumes stopped by hand
+     -
+     -
+     -
+     -
+     - 63,146 router violations after round 0
+     - resume: incremental pass 2 GB a minute to 39 GB at 20%; rip-up round 1.3 GB a minute, under 20% after 22 min; not adopted as the default (``ROUTE_RESUME=1``)
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

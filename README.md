@@ -18,8 +18,16 @@ in `runs/grt-reset-fix.rst`.
 ## Status
 
 Neither revision is signed off. The sign-off command has not passed on any
-database; `signoff/pending` lists what is open, keyed to the revision and
-the items that were measured.
+database. `signoff/pending` lists what is open, keyed to the revision and
+to the item that fails now: with no routed database of the current RTL, the
+routing, DRC, LVS, slack, clock and electrical checks of `spu-base` fail on
+the missing `6_final.odb` (their `run` item), and each row gives the last
+figures measured (`signoff run --only routing,drc,lvs,slack,clocks,electrical`
+at HEAD reads all six OPEN). A whole run would also fail every other check
+that reads the routed database (gate-level runs, equivalence, crossings,
+placement, power, IR drop and the rest) on the same missing file; they have
+no pending row, since nothing of this RTL was measured by them, and the
+final revision has none either.
 
 The current RTL (the register bus held idle by the `hresetn` pin from its
 fall, `7064499`) has been taken through global route for the base and
