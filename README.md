@@ -74,12 +74,13 @@ Closed, each by the run named:
   RTL freeze), final 54.88% at its own floorplan with the frozen pins,
   within its 56% (`make check-floorplan`, at `ff66ad9`).
 - RTL freeze and the fixed outline (264.330 x 203.310 um core, 269.946 x
-  207.630 um die).
-- CI within its 20-minute aim: all 11 steps passed at `50f3f13` in 954 s
+  207.630 um die; `runs/rtl-freeze.rst`, `ae7b304`; the floorplan check
+  holds it at `ff66ad9`).
+- CI within its 20-minute aim: all 11 steps passed at `1dfe6a3` in 1,037 s
   from a clean clone with an empty HOME, on 15 otherwise idle cores (later
-  commits change only the README, the open items and a Makefile comment). Earlier at
-  `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route, and at
-  `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
+  commits change only the README), and at `50f3f13` in 954 s the same way.
+  Earlier at `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route,
+  and at `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
 - On the first pass's routed netlist only (`bd9d359`, RTL before the
   freeze's two later changes): gate-level runs, both equivalence proofs,
   structure, crossings, placement and taps, macros, supply grid, power, IR
@@ -99,18 +100,20 @@ Open:
   only (`ECO_MODE=vt`), since its own route of a whole routed die grew past
   the machine's 47 GB (`runs/eco-routed.rst`).
 - Hold, clock port-register skew and slew at SS, as measured on the capped
-  route above. The clock tree plan (`runs/cts-plan.rst`,
+  route above (`7362fb4`). The clock tree plan (`runs/cts-plan.rst`,
   `runs/port-clocks.rst`) was missed by five attempts and stays pending with
   the committed tree's figures.
 - The final revision's placement repair ends at 56.19% utilization against
-  the floorplan check's own 56% bound on placement (the documented goal, at
-  the floorplan, is met); its layout past placement, the run-length
-  decoder's pair-end sums (about 900 ps of logic from the code buffer's gated
-  output register, `runs/decoder-skid.rst`), and its views and release.
+  the floorplan check's own 56% bound on placement (`make check-floorplan
+  REVISION=final` at `ff66ad9`; the documented goal, at the floorplan, is
+  met); its layout past placement, the run-length decoder's pair-end sums
+  (about 900 ps of logic from the code buffer's gated output register,
+  `runs/decoder-skid.rst`, `d518291`), and its views and release.
 - Cell growth from synthesis (79,865 cells with the 18 SRAMs) to global
   route (98,043 without the 8,147 taps), 23% against an aim of about 10%,
   and the M6 crossings over the innermost west bank column, 1,581 against
-  about 1,250 in the plan (design review R10).
+  about 1,250 in the plan (design review R10); both from `make grt` at
+  `7064499` (`runs/grt-reset-fix.rst`).
 
 Not yet checked on the current RTL, and known risks:
 
@@ -171,7 +174,7 @@ The RTL is frozen at commit `ae7b304`, and the outline with it
 time for a fault that a check found: the core reset is distributed through
 registered copies, because its single synchronizer register missed setup by
 385.6 ps at 1,522 clock-gate enables in the first pass's sign-off run
-(design review R21, `runs/reset-distribution.rst`); and the `hresetn` pin
+(`bd9d359`; design review R21, `runs/reset-distribution.rst`); and the `hresetn` pin
 forces the register bus idle, because its outputs were unknown from
 power-up until the first `hclk` edge in reset (`7064499`). The outline
 stays as frozen.
