@@ -59,6 +59,9 @@ export POST_PDN_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.65
 # One site of cell padding in placement was tried and rejected: round 0 of the detailed route fell
 # by 7% only, and wire grew by 5% (runs/pad-hold-cells.rst).
+# A fence keeping the search lanes in the spine (flow/lane_region.tcl, PRE_GLOBAL_PLACE_TCL) was
+# measured and left off: the global placer did not converge with it in any shape tried, and
+# placement setup came out at -54.7 ps at best against -20.7 ps without (runs/lane-region.rst).
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 
