@@ -79,6 +79,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+# Resistance-aware layer assignment in global route and its reroutes: without it the lanes' long
+# nets in the read band were routed around on M3 to M5 (a 115 um net on about 400 um of route guides, 309 ps)
+# and the stage ended at -249.8 ps; with it they take M6 and the stage ends met
+# (runs/lane-region.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 export GRT_REPAIR_ROUNDS ?= 3
 export GRT_REPAIR_SETUP_MARGIN ?= 20

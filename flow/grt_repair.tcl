@@ -10,6 +10,8 @@
 set grt_rounds [expr {[env_var_exists_and_non_empty GRT_REPAIR_ROUNDS] ? $::env(GRT_REPAIR_ROUNDS) : 0}]
 set grt_margin [expr {[env_var_exists_and_non_empty GRT_REPAIR_SETUP_MARGIN] ? $::env(GRT_REPAIR_SETUP_MARGIN) : 0}]
 set grt_report [open $::env(REPORTS_DIR)/5_grt_repair.rpt w]
+# the flow's resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE) for these reroutes too
+set grt_res_aware [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 
 proc grt_slack_line {label} {
   return [format "%-16s setup %8.1f ps  TNS %10.1f ps  hold %7.1f ps  instances %d" $label \
@@ -41,12 +43,12 @@ for {set round 1} {$round <= $grt_rounds} {incr round} {
   # route then runs again, and a congested result stops the stage. Its routes are new, so the next
   # round repairs on them whatever this round gained.
   set whole 0
-  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt} message]} {
+  if {[catch {global_route -end_incremental {*}$grt_res_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt} message]} {
     if {![string match *GRT-0116* $message]} {
       error $message
     }
     puts $grt_report "round $round: incremental reroute congested (GRT-0116), whole global route again"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS) {*}$grt_res_aware
     set whole 1
   }
   estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
-Lanes' placement fence
-======================
+Lanes' placement fence, and resistance-aware global route
+==========================================================
 
 Question
 --------
@@ -10,8 +10,7 @@ ended at -88.4 ps on the same flow. Every lane's cells spread over the whole
 width of the read band (x 7 to 250 um, 5th to 95th percentile), while the
 Specification's Floorplan puts the lanes in the spine. The questions were
 whether a placement constraint that keeps the lanes in the spine mends this,
-and, once it did not, what else decides the stage's worst path (measured
-next).
+and, once it did not, what else decides the stage's worst path.
 
 Units of the placement
 ----------------------
@@ -107,6 +106,74 @@ placed (``GPL-0156``), so nothing was refined; stopped. A weight of 4 on the
 placement's iterations came out identical to the unweighted run, so the
 installed placer does not read the weight; stopped.
 
+Global route
+------------
+
+The stage's loss in ``grt-reset-fix.rst`` came after placement: placement
+timing met on the core paths, the tree's repair ended at +0.2 ps, the flow's
+repair at global route at -51.6 ps, and its incremental reroute took that to
+-337.7 ps. On that run's database the worst path's widest stage is a
+``BUFx12`` at x 211 um driving 56.9 fF to an ``AND4`` at x 99 um, 308.7 ps,
+on net ``net13781``, whose pins lie 112 um apart at about the same height in
+the read band. Its route guides run 19 um on M2, 70 on M3, 85 on M4, 148 on
+M5, 72 on M6 and 10 on M7, about 400 um for a 115 um net: the router took it
+around the band's full horizontal layers through the vertical ones.
+
+The flow's global route has a resistance-aware layer assignment
+(``ENABLE_RESISTANCE_AWARE``, ``global_route -resistance_aware``), which the
+flow passes to its first route and to its incremental reroutes;
+``flow/grt_repair.tcl`` now passes it to the repair rounds' reroutes as
+well. Two runs from the same tree database (``4_cts.odb`` of
+``7064499``), side by side at 7 threads each (the flow's
+``do-5_1_grt``, in build folders of their own): resistance-aware alone, and
+resistance-aware with ``-critical_nets_percentage 10`` in
+``GLOBAL_ROUTE_ARGS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, correlated estimates, no OCV)
+     - Without (``grt-reset-fix.rst``)
+     - Resistance-aware
+   * - End of the flow's repair
+     - -51.6 ps
+     - +1.07 ps (15 endpoints failing before it)
+   * - After the flow's incremental reroute
+     - -337.7 ps, TNS -41.5 ns, hold -2.0 ps
+     - +1.1 ps, TNS 0, hold -2.6 ps
+   * - Repair rounds (repair / reroute)
+     - -155.6 / -250.5, -247.7 / -249.8 ps
+     - round 1: +5.2 / +5.2 ps, hold +10.0 ps; it gained less than 5 ps,
+       so no second round
+   * - End of the stage
+     - -249.8 ps, TNS -26.8 ns, hold +10.0 ps, 106,190 instances
+     - +5.2 ps (``hresetn`` to ``ahb_resp``, of its 100 ps), core paths
+       +20.8 ps (``u_code_fifo.almost_full_q``), TNS 0, hold +10.0 ps,
+       104,966 instances
+   * - ``hresetn`` to ``ahb_resp`` and ``ahb_readyout``
+     - +5.35 and +14.87 ps
+     - +5.21 and +15.19 ps
+   * - Overflow, wire
+     - 0, 1,587,420 um
+     - 0, 1,564,255 um
+   * - M6 crossings, innermost west column (of 2,625 tracks)
+     - 1,581
+     - 1,601
+   * - ``net13781``'s route guides
+     - M2 19, M3 70, M4 85, M5 148, M6 72, M7 10 um
+     - M2 4, M3 3, M4 5, M5 4, M6 133, M7 27 um
+   * - Stage time at 7 threads
+     - 1 h 35 min
+     - 48 min (the first route 1,272 s against 843 s)
+
+The picture ``grt-resistance-aware.png`` is the resistance-aware run's
+(placement as in ``grt-reset-fix.png``). The run with
+``-critical_nets_percentage 10`` as well gave the same figures
+at every step, to the instance count, so the percentage is not taken.
+``ENABLE_RESISTANCE_AWARE = 1`` is in ``flow/config.mk`` and in the route
+stage's stamp; the resistance-aware run's outputs are the base's global
+route at the commit that adds it.
+
 Reading
 -------
 
@@ -121,3 +188,12 @@ placement density, so a fence that keeps the lanes in it pushes the arbiter,
 the result queue and the ingress out, and their paths to the lanes stretch
 instead. The fence stays in the tree, out of the flow
 (``flow/lane_region.tcl``), for a placer that honours it.
+
+The lanes therefore still spread over the read band, as the placer draws
+them from the netlist. What turned that spread into the stage's -249.8 ps was
+the global router sending the lanes' long band nets around on the vertical
+layers; with the resistance-aware assignment those nets take M6, and the
+base's global route of the current RTL ends met, above both figures stated
+before the register bus change (-88.4 ps at global route, -115.6 ps on the
+capped route). Whether the detailed route keeps it is not measured: no
+detailed route of this RTL has ended.

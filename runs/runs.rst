@@ -530,6 +530,15 @@ this folder gives the details.
      -
      -
      - the global placer diverged with every fence (overflow 0.19 to 0.25 at its revert); two shapes failed detailed placement; not adopted
+   * - Resistance-aware global route (``lane-region.rst``)
+     - ``bccdbd2`` with ``ENABLE_RESISTANCE_AWARE=1``, from the tree of ``7064499``
+     - global route with the repair rounds, 7 threads (48 min); a twin run with ``-critical_nets_percentage 10`` gave the same figures
+     - +5.2 (``hresetn`` to ``ahb_resp``; core paths +20.8; +1.1 after the flow's reroute)
+     - 0
+     - +10.0
+     - 0
+     -
+     - 104,966 instances; wire 1,564,255 um; M6 innermost west 1,601
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.
