@@ -531,7 +531,7 @@ this folder gives the details.
      -
      - the global placer diverged with every fence (overflow 0.19 to 0.25 at its revert); two shapes failed detailed placement; not adopted
    * - Resistance-aware global route (``lane-region.rst``)
-     - ``bccdbd2`` with ``ENABLE_RESISTANCE_AWARE=1``, from the tree of ``7064499``
+     - flow of ``814e6e5``, from the tree of ``7064499``
      - global route with the repair rounds, 7 threads (48 min); a twin run with ``-critical_nets_percentage 10`` gave the same figures
      - +5.2 (``hresetn`` to ``ahb_resp``; core paths +20.8; +1.1 after the flow's reroute)
      - 0

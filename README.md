@@ -9,11 +9,12 @@ per cycle. It is implemented flat as the level `spu` on ASAP7 at 1.0 GHz with
 18 SRAM macros, in one outline that the base revision and the final revision
 (run-length encoded code pages) share.
 
-![Base revision, global route of the current RTL](runs/grt-reset-fix.png)
+![Base revision, global route of the current RTL](runs/grt-resistance-aware.png)
 
-The picture is the base revision's global route at `7064499` (cells in
-blue, flip-flops darker, clock cells red, SRAMs grey), from the run recorded
-in `runs/grt-reset-fix.rst`.
+The picture is the base revision's global route with the flow of `814e6e5`
+on the placement and tree of `7064499` (cells in blue, flip-flops darker,
+clock cells red, SRAMs grey), from the run recorded in
+`runs/lane-region.rst`.
 
 ## Status
 
@@ -31,12 +32,15 @@ final revision has none either.
 
 The current RTL (the register bus held idle by the `hresetn` pin from its
 fall, `7064499`) has been taken through global route for the base and
-through placement for the final. The base's global route ends at -249.8 ps
-of setup (TNS -26.8 ns), hold met on the estimates, no overflow
-(`runs/grt-reset-fix.rst`): every lane's cells spread over the whole width of
-the read band, where the Specification's Floorplan puts the lanes in the
-spine, and the worst path crosses the band four times. No routed database of
-this RTL exists. The full detailed route takes longer than the eight hours
+through placement for the final. With the resistance-aware layer assignment
+(`814e6e5`) the base's global route ends met on the correlated estimates:
+setup +5.2 ps on `hresetn` to `ahb_resp` (of its 100 ps), core paths
++20.8 ps, TNS 0, hold +10.0 ps, no overflow (`runs/lane-region.rst`;
+-249.8 ps without it, `runs/grt-reset-fix.rst`). Every lane's cells still
+spread over the whole width of the read band, where the Specification's
+Floorplan puts the lanes in the spine; a placement fence for them, in eight
+shapes, made the global placer diverge and was left out of the flow
+(`bccdbd2`). No routed database of this RTL exists. The full detailed route takes longer than the eight hours
 that a run can hold this machine. A route can now stop at a time limit and
 keep its database (`make route DETAILED_ROUTE_STOP_MINUTES=N`; stopped so
 after round 0 it left 63,146 violations), but resuming it grew past the
@@ -91,14 +95,22 @@ Open:
 - A finished detailed route of the current RTL (above), and with it every
   check of the routed database: routing, DRC, LVS, the timing checks,
   gate-level runs, equivalence, crossings, power and IR drop on this RTL.
-- Setup: -249.8 ps, TNS -26.8 ns at global route on the correlated wire
-  estimates. The worst path crosses the read band four times inside lane 2,
-  since every lane spreads over the whole band instead of sitting in the
-  spine; the tree's skew adds 44 ps to it (`runs/grt-reset-fix.rst`). A
-  placement region for the lanes, as the Specification's Floorplan places
-  them, has not been tried. The ECO stage repairs a routed database by threshold-voltage swaps
-  only (`ECO_MODE=vt`), since its own route of a whole routed die grew past
-  the machine's 47 GB (`runs/eco-routed.rst`).
+- Setup after detailed routing and extraction: not measured on this RTL.
+  Global route ends met (+5.2 ps, above) on the correlated estimates without
+  OCV; the last measured sign-off slack, on the capped route of the RTL
+  before the reset change, was -115.6 ps. The ECO stage repairs a routed
+  database by threshold-voltage swaps only (`ECO_MODE=vt`), since its own
+  route of a whole routed die grew past the machine's 47 GB
+  (`runs/eco-routed.rst`).
+- The lanes' placement: every lane spreads over the read band (x 7 to 250
+  um, 5th to 95th percentile) instead of sitting in the spine, so which lane
+  path is longest follows the netlist. Three fence designs in eight shapes
+  (the lanes alone, with the band's inner columns, with the arbiter and the
+  crossbar) missed: the installed global placer diverged with every fence,
+  and the best legalized one read -54.7 ps at placement against -20.7 ps
+  without (`runs/lane-region.rst`, `bccdbd2`). The spine's free rows hold
+  about half of the cells the Floorplan gives it. The fence script stays,
+  out of the flow (`flow/lane_region.tcl`).
 - Hold, clock port-register skew and slew at SS, as measured on the capped
   route above (`7362fb4`). The clock tree plan (`runs/cts-plan.rst`,
   `runs/port-clocks.rst`) was missed by five attempts and stays pending with
@@ -110,19 +122,20 @@ Open:
   (about 900 ps of logic from the code buffer's gated output register,
   `runs/decoder-skid.rst`, `d518291`), and its views and release.
 - Cell growth from synthesis (79,865 cells with the 18 SRAMs) to global
-  route (98,043 without the 8,147 taps), 23% against an aim of about 10%,
-  and the M6 crossings over the innermost west bank column, 1,581 against
-  about 1,250 in the plan (design review R10); both from `make grt` at
-  `7064499` (`runs/grt-reset-fix.rst`).
+  route (96,819 without the 8,147 taps), 21% against an aim of about 10%,
+  and the M6 crossings over the innermost west bank column, 1,601 against
+  about 1,250 in the plan (design review R10); both from the global route of
+  `runs/lane-region.rst` (flow of `814e6e5`).
 
 Not yet checked on the current RTL, and known risks:
 
 - The `hresetn` pin now reaches `ahb_readyout` and `ahb_resp` through one
   gate. With the specification's output budget (900 ps of the bus period) and
   its 1 ns bound on `set_max_delay`, that path has 100 ps; it read -20.7 ps
-  at placement before repair and is met after the tree's repair (+5.35 ps
-  on `ahb_resp` and +14.87 ps on `ahb_readyout` at the end of global route,
-  SS, no OCV), a thin margin for the sign-off corners with OCV. The sign-off
+  at placement before repair and is met after the tree's repair (+5.21 ps
+  on `ahb_resp` and +15.19 ps on `ahb_readyout` at the end of global route,
+  SS, no OCV, `runs/lane-region.rst`), a thin margin for the sign-off
+  corners with OCV. The sign-off
   command's crossings check, whose reset scheme lets a raw reset reach only
   synchronizer chains, passed on this run's tree database (6 of 6 items; a
   measurement with a scratch configuration naming `4_cts.odb`), not yet on
@@ -153,12 +166,12 @@ run, and each record in `runs/` gives its details.
 | Utilization | base 52% at RTL freeze, final at most 56%, scan-inserted netlist with taps at the floorplan | base 52.66% (53.82% after placement repair); final 54.88% (56.19% after placement repair, over the floorplan check's own 56% on placement) | `make check-floorplan`, `ff66ad9` |
 | Synthesized cells | 80,000 planned | 79,865 (base) | `make synth`, `7064499` |
 | Outline | 1.3:1, die at most 56,049 um2 | 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS, `func` | no negative slack | global route: -249.8 ps, TNS -26.8 ns (correlated estimates, no OCV); capped route of the RTL before the reset change: -115.6 ps, TNS -21.89 ns, 422 endpoints, -105.3 ps after the ECO stage's threshold-voltage swaps on a copy | `make grt`, `7064499` (`runs/grt-reset-fix.rst`); `signoff run` at `7362fb4` and the ECO stage at `20d1672` (`runs/eco-routed.rst`) |
+| Setup at SS, `func` | no negative slack | global route: +5.2 ps, core paths +20.8 ps, TNS 0 (correlated estimates, no OCV; -249.8 ps without the resistance-aware layer assignment); capped route of the RTL before the reset change: -115.6 ps, TNS -21.89 ns, 422 endpoints, -105.3 ps after the ECO stage's threshold-voltage swaps on a copy | global route with the flow of `814e6e5` on the tree of `7064499` (`runs/lane-region.rst`); `make grt`, `7064499` (`runs/grt-reset-fix.rst`); `signoff run` at `7362fb4` and the ECO stage at `20d1672` (`runs/eco-routed.rst`) |
 | Hold, `func` and `shift` | no negative slack | global route: met at SS and FF, worst +10.0 ps (estimates, `func`); capped route: -2.9 ps at SS, -6.8 ps at FF | as above |
 | Clock port skew and slew | 50 ps at the ports, 60 ps of slew at TT | capped route: 67.1 ps at SS (47 of 1,286 port registers over), 62.6 at TT, 61.1 at FF; clock slew 41.5 ps | `signoff run` at `7362fb4` |
 | Clock tree | plan: about 300 ps of insertion, 60 ps of spread | 3,222 hold buffers at the tree; insertion and spread not measured on this tree (the worst path's launch clock at 504 ps, capture at 460 ps); the committed tree on an earlier RTL: 429.0 to 542.7 ps over 23,877 register pins, 94.4 ps from the 1st to the 99th percentile (placement estimate, `runs/cts-lean.rst`, `b5b63f7`); five rebuilt trees missed the plan | `make grt`, `7064499`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
-| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,581 at global route | `make grt`, `7064499` (`runs/grt-reset-fix.rst`) |
-| Global route overflow | none before detailed routing | 0, wire 1,587,420 um | `make grt`, `7064499` |
+| M6 crossings, innermost west column | about 1,250 (design review R10) | 1,601 at global route | flow of `814e6e5` (`runs/lane-region.rst`) |
+| Global route overflow | none before detailed routing | 0, wire 1,564,255 um | flow of `814e6e5` (`runs/lane-region.rst`) |
 | Detailed routing | no violation | current RTL: 63,146 router violations after round 0, where a run stopped at its time limit (70 min at 12 threads); its resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=45` at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
 | DRC, LVS | clean | capped route: 9 DRC markers in 4 rules on 114 of 567 windows; LVS: the router's 26 shorts, every other item passes | `signoff run` at `7362fb4` |
 | Slew, capacitance | Liberty's and the SDC's limits | capped route: 547 pins over the slew limit at SS (worst 484.4 ps), one over the capacitance limit | `signoff run` at `7362fb4` |
