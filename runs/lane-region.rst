@@ -174,6 +174,24 @@ at every step, to the instance count, so the percentage is not taken.
 stage's stamp; the resistance-aware run's outputs are the base's global
 route at the commit that adds it.
 
+Detailed route, round 0
+-----------------------
+
+``make route NUM_CORES=12 DETAILED_ROUTE_STOP_MINUTES=45`` on the
+resistance-aware global route (flow of ``814e6e5``), alone on the machine
+but for the record's writing: pin access, then round 0 of the router's
+schedule, which left 72,734 violations after 77 min 54 s of the round
+(84 min 42 s for the run, 41.1 GB at its peak); the run stopped there, as
+asked, and kept its database as ``5_2_route_part.odb``. The same stop on the
+global route without the resistance-aware assignment (``route-split.rst``,
+``2d58501``) left 63,146 violations after 70 minutes for the whole run, 40.7
+GB. Round 0's violations came 15% higher and the round about a quarter
+slower. Where the extra violations lie was not analysed; that the
+resistance-aware routes move the band's long nets up to M6 and M7, as with
+the worst net above, is a likely cause. Whether the later rounds
+close them at the rate of the earlier routes is not known; the full route
+still does not fit in a run of eight hours.
+
 Reading
 -------
 
@@ -196,4 +214,5 @@ layers; with the resistance-aware assignment those nets take M6, and the
 base's global route of the current RTL ends met, above both figures stated
 before the register bus change (-88.4 ps at global route, -115.6 ps on the
 capped route). Whether the detailed route keeps it is not measured: no
-detailed route of this RTL has ended.
+detailed route of this RTL has ended, and its round 0 now leaves 15% more
+violations than before.

@@ -539,6 +539,15 @@ this folder gives the details.
      - 0
      -
      - 104,966 instances; wire 1,564,255 um; M6 innermost west 1,601
+   * - Route round 0 on the resistance-aware global route (``lane-region.rst``)
+     - ``814e6e5``
+     - detailed route round 0 at 12 threads, stopped there (``DETAILED_ROUTE_STOP_MINUTES=45``), 84 min 42 s, 41.1 GB
+     -
+     -
+     -
+     -
+     - 72,734 router violations after round 0 (63,146 on the global route without the assignment)
+     -
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

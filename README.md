@@ -43,10 +43,11 @@ shapes, made the global placer diverge and was left out of the flow
 (`bccdbd2`). No routed database of this RTL exists. The full detailed route takes longer than the eight hours
 that a run can hold this machine. A route can now stop at a time limit and
 keep its database (`make route DETAILED_ROUTE_STOP_MINUTES=N`; stopped so
-after round 0 it left 63,146 violations), but resuming it grew past the
-machine's memory in both of the router's modes, so a route must still be
-made in one process and the next `make route` starts over
-(`runs/route-split.rst`).
+after round 0 on the resistance-aware global route it left 72,734
+violations after 85 minutes, against 63,146 after 70 on the global route
+before, `runs/lane-region.rst`), but resuming it grew past the machine's
+memory in both of the router's modes, so a route must still be made in one
+process and the next `make route` starts over (`runs/route-split.rst`).
 
 The last routed database, of the RTL before that change, was the base's
 detailed route capped at schedule round 11 with 191 router violations
@@ -140,6 +141,11 @@ Not yet checked on the current RTL, and known risks:
   synchronizer chains, passed on this run's tree database (6 of 6 items; a
   measurement with a scratch configuration naming `4_cts.odb`), not yet on
   a routed netlist.
+- The resistance-aware global route that closes setup at global route leaves
+  the detailed router 15% more violations after round 0 (72,734 against
+  63,146) and makes that round about a quarter slower
+  (`runs/lane-region.rst`); how the later rounds and the whole route's time
+  follow is not measured.
 - A route resumed from its saved database worked on the flow's small gcd
   example but grew past this machine's memory on this design, in both of the
   router's modes (`runs/route-split.rst`); so does the ECO stage's own route
@@ -172,7 +178,7 @@ run, and each record in `runs/` gives its details.
 | Clock tree | plan: about 300 ps of insertion, 60 ps of spread | 3,222 hold buffers at the tree; insertion and spread not measured on this tree (the worst path's launch clock at 504 ps, capture at 460 ps); the committed tree on an earlier RTL: 429.0 to 542.7 ps over 23,877 register pins, 94.4 ps from the 1st to the 99th percentile (placement estimate, `runs/cts-lean.rst`, `b5b63f7`); five rebuilt trees missed the plan | `make grt`, `7064499`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,601 at global route | flow of `814e6e5` (`runs/lane-region.rst`) |
 | Global route overflow | none before detailed routing | 0, wire 1,564,255 um | flow of `814e6e5` (`runs/lane-region.rst`) |
-| Detailed routing | no violation | current RTL: 63,146 router violations after round 0, where a run stopped at its time limit (70 min at 12 threads); its resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=45` at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
+| Detailed routing | no violation | current RTL: 72,734 router violations after round 0 on the resistance-aware global route, where a run stopped at its time limit (85 min at 12 threads); 63,146 on the global route before (70 min), whose resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=45` at `814e6e5` (`runs/lane-region.rst`) and at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
 | DRC, LVS | clean | capped route: 9 DRC markers in 4 rules on 114 of 567 windows; LVS: the router's 26 shorts, every other item passes | `signoff run` at `7362fb4` |
 | Slew, capacitance | Liberty's and the SDC's limits | capped route: 547 pins over the slew limit at SS (worst 484.4 ps), one over the capacitance limit | `signoff run` at `7362fb4` |
 | Static IR drop | at most 3% per rail | capped route: 1.58% (estimate) | `signoff run` at `7362fb4` |
