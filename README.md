@@ -40,8 +40,8 @@ setup +5.2 ps on `hresetn` to `ahb_resp` (of its 100 ps), core paths
 spread over the whole width of the read band, where the Specification's
 Floorplan puts the lanes in the spine; a placement fence for them, in eight
 shapes, made the global placer diverge and was left out of the flow
-(`bccdbd2`). No routed database of this RTL exists. The full detailed route takes longer than the eight hours
-that a run can hold this machine. A route can now stop at a time limit and
+(`bccdbd2`). No routed database of this RTL exists. The full detailed
+route takes longer than the eight hours that a run can hold this machine. A route can now stop at a time limit and
 keep its database (`make route DETAILED_ROUTE_STOP_MINUTES=N`; stopped so
 after round 0 on the resistance-aware global route it left 72,734
 violations after 85 minutes, against 63,146 after 70 on the global route
