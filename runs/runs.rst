@@ -522,7 +522,7 @@ this folder gives the details.
      - 63,146 router violations after round 0
      - resume: incremental pass 2 GB a minute to 39 GB at 20%; rip-up round 1.3 GB a minute, under 20% after 22 min; not adopted as the default (``ROUTE_RESUME=1``)
    * - Lanes' placement fence, eight shapes (``lane-region.rst``)
-     - RTL of ``7064499``, ``flow/lane_region.tcl`` as committed with the record
+     - RTL of ``7064499``, ``flow/lane_region.tcl`` of ``bccdbd2``
      - placement, 4 threads, two runs side by side
      - -54.7 at best (-232.2 and -246.5 for the spine alone; -20.7 without a fence)
      - -4,648 at best
