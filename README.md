@@ -81,10 +81,10 @@ Closed, each by the run named:
 - RTL freeze and the fixed outline (264.330 x 203.310 um core, 269.946 x
   207.630 um die; `runs/rtl-freeze.rst`, `ae7b304`; the floorplan check
   holds it at `ff66ad9`).
-- CI within its 20-minute aim: all 11 steps passed at `c7275ce` in 1,051 s
+- CI within its 20-minute aim: all 11 steps passed at `1c9c3d4` in 1,086 s
   from a clean clone with an empty HOME, on 15 otherwise idle cores (later
-  commits change only the README, run records and the pending rows' text),
-  at `1dfe6a3` in 1,037 s and at `50f3f13` in 954 s the same way.
+  commits change only the README), at `c7275ce` in 1,051 s, at `1dfe6a3` in
+  1,037 s and at `50f3f13` in 954 s the same way.
   Earlier at `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route,
   and at `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
 - On the first pass's routed netlist only (`bd9d359`, RTL before the
