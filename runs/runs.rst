@@ -548,6 +548,15 @@ this folder gives the details.
      -
      - 72,734 router violations after round 0 (63,146 on the global route without the assignment)
      -
+   * - Route to round 1 on the resistance-aware global route, and timing on it (``route-resistance-aware.rst``)
+     - ``a597bdd``
+     - detailed route stopped after round 1 at 12 threads (3 h 58 min, 47.3 GB), then the ECO stage (threshold-voltage swaps, 43 cells) and the final stage by hand, no stamps; ``signoff run --only parasitics,slack,clocks,electrical,power,ir``
+     - +0.2 (met at SS; ``shift``: ``hresetn`` to ``ahb_resp`` -1,588.1, a constraint conflict)
+     - 0
+     - -2.8 (SS), -0.6 (FF)
+     -
+     - 21,912 router violations after round 1 (16,072 on the global route before)
+     - 135 pins over the slew limit at SS; 158 mW, IR drop 1.48% (estimates)
 
 The dispatch window record (``dispatch-window.rst``) is a unit simulation and
 has no row here.

@@ -9,18 +9,20 @@ per cycle. It is implemented flat as the level `spu` on ASAP7 at 1.0 GHz with
 18 SRAM macros, in one outline that the base revision and the final revision
 (run-length encoded code pages) share.
 
-![Base revision, global route of the current RTL](runs/grt-resistance-aware.png)
+![Base revision, route of the current RTL stopped after round 1](runs/route-round1-ra.png)
 
-The picture is the base revision's global route with the flow of `814e6e5`
-on the placement and tree of `7064499` (cells in blue, flip-flops darker,
-clock cells red, SRAMs grey), from the run recorded in
-`runs/lane-region.rst`.
+The picture is the base revision's detailed route of the current RTL,
+stopped after the router's round 1 on the resistance-aware global route
+(`a597bdd`): the flow's own routing picture from its final stage, reduced
+with ImageMagick, with the router's 21,912 violations as white crosses,
+from the run recorded in `runs/route-resistance-aware.rst`.
 
 ## Status
 
 Neither revision is signed off. The sign-off command has not passed on any
 database. `signoff/pending` lists what is open, keyed to the revision and
-to the item that fails now: with no routed database of the current RTL, the
+to the item that fails now: with no routed database of the current RTL made
+by the committed flow, the
 routing, DRC, LVS, slack, clock and electrical checks of `spu-base` fail on
 the missing `6_final.odb` (their `run` item), and each row gives the last
 figures measured (`signoff run --only routing,drc,lvs,slack,clocks,electrical`
@@ -40,14 +42,30 @@ setup +5.2 ps on `hresetn` to `ahb_resp` (of its 100 ps), core paths
 spread over the whole width of the read band, where the Specification's
 Floorplan puts the lanes in the spine; a placement fence for them, in eight
 shapes, made the global placer diverge and was left out of the flow
-(`bccdbd2`). No routed database of this RTL exists. The full detailed
-route takes longer than the eight hours that a run can hold this machine. A route can now stop at a time limit and
-keep its database (`make route DETAILED_ROUTE_STOP_MINUTES=N`; stopped so
-after round 0 on the resistance-aware global route it left 72,734
-violations after 85 minutes, against 63,146 after 70 on the global route
-before, `runs/lane-region.rst`), but resuming it grew past the machine's
-memory in both of the router's modes, so a route must still be made in one
-process and the next `make route` starts over (`runs/route-split.rst`).
+(`bccdbd2`).
+
+No finished route of this RTL exists. The full detailed route takes longer
+than the eight hours that a run can hold this machine, and resuming a
+stopped route grew past the machine's memory in both of the router's modes
+(`runs/route-split.rst`). On the resistance-aware global route a route
+stopped after schedule round 1 (`make route DETAILED_ROUTE_STOP_MINUTES=200`
+at `a597bdd`, `runs/route-resistance-aware.rst`) left 21,912 violations
+after 3 h 50 min of rounds 0 and 1, with the router at 47.3 GB of the
+machine's 48.3 GB, against 16,072 after 2 h 16 min on the global route
+before. That stopped
+route, taken by hand through the ECO stage's threshold-voltage swaps (43
+cells) and the final stage, was measured with `signoff run --only
+parasitics,slack,clocks,electrical,power,ir`: setup met at SS (+0.2 ps, no
+failing endpoint; -115.6 ps on the last capped route below), hold -2.8 ps
+at SS on 2 input-port endpoints and -0.6 ps at FF on 1, clk port-register skew 56.6 ps at SS against 50 (40
+of 1,286 port registers over; 67.1 ps before),
+135 pins over the slew limit at SS, IR drop 1.48% and 158 mW (estimates).
+In `shift` the outputs `ahb_resp` and `ahb_readyout` miss by 1,588 ps on
+the path from `hresetn`: the reset pins' 1 ns bound is shared by both
+modes, and the shift mode's output delay of 2,500 ps leaves it -1,500 ps
+(the path itself is 88 ps). With 21,912 violations left, routing, DRC and
+LVS were not run on it, and the later rounds' detours are not in these
+figures.
 
 The last routed database, of the RTL before that change, was the base's
 detailed route capped at schedule round 11 with 191 router violations
@@ -97,13 +115,20 @@ Open:
 - A finished detailed route of the current RTL (above), and with it every
   check of the routed database: routing, DRC, LVS, the timing checks,
   gate-level runs, equivalence, crossings, power and IR drop on this RTL.
-- Setup after detailed routing and extraction: not measured on this RTL.
-  Global route ends met (+5.2 ps, above) on the correlated estimates without
-  OCV; the last measured sign-off slack, on the capped route of the RTL
-  before the reset change, was -115.6 ps. The ECO stage repairs a routed
-  database by threshold-voltage swaps only (`ECO_MODE=vt`), since its own
-  route of a whole routed die grew past the machine's 47 GB
-  (`runs/eco-routed.rst`).
+- Setup on a finished route: measured on this RTL only on the route
+  stopped after round 1 (met at SS, +0.2 ps, after the ECO stage's
+  threshold-voltage swaps; `runs/route-resistance-aware.rst`), whose wires
+  the later rounds change. The ECO stage repairs a routed database by
+  threshold-voltage swaps only (`ECO_MODE=vt`), since its own route of a
+  whole routed die grew past the machine's 47 GB (`runs/eco-routed.rst`),
+  so it repairs no hold.
+- `shift` output setup from `hresetn` to `ahb_resp` and `ahb_readyout`:
+  -1,588.1 ps at SS on the round-1 route, a conflict between the reset
+  pins' 1 ns bound (`constraints/spu_resets.sdc`, shared by both modes) and
+  the shift mode's 2,500 ps output delay, new with the register bus reset
+  change. What the tester does with the resets while shifting is not
+  stated in the Specification (section Clocks, resets and modes), so the
+  constraint is not changed.
 - The lanes' placement: every lane spreads over the read band (x 7 to 250
   um, 5th to 95th percentile) instead of sitting in the spine, so which lane
   path is longest follows the netlist. Three fence designs in eight shapes
@@ -113,8 +138,12 @@ Open:
   without (`runs/lane-region.rst`, `bccdbd2`). The spine's free rows hold
   about half of the cells the Floorplan gives it. The fence script stays,
   out of the flow (`flow/lane_region.tcl`).
-- Hold, clock port-register skew and slew at SS, as measured on the capped
-  route above (`7362fb4`). The clock tree plan (`runs/cts-plan.rst`,
+- Hold, clock port-register skew and slew: on the round-1 route of this
+  RTL, hold -2.8 ps at SS (2 endpoints from `code_tdata[192]`) and -0.6 ps
+  at FF (1, from `code_tvalid`), clk port-register skew 56.6 ps at SS (40 of 1,286
+  over) and 50.3 ps at TT (1 over), 135 pins over the slew limit
+  at SS (worst 517.4 ps) and one over the capacitance limit
+  (`runs/route-resistance-aware.rst`). The clock tree plan (`runs/cts-plan.rst`,
   `runs/port-clocks.rst`) was missed by five attempts and stays pending with
   the committed tree's figures.
 - The final revision's placement repair ends at 56.19% utilization against
@@ -133,20 +162,21 @@ Not yet checked on the current RTL, and known risks:
 
 - The `hresetn` pin now reaches `ahb_readyout` and `ahb_resp` through one
   gate. With the specification's output budget (900 ps of the bus period) and
-  its 1 ns bound on `set_max_delay`, that path has 100 ps; it read -20.7 ps
-  at placement before repair and is met after the tree's repair (+5.21 ps
-  on `ahb_resp` and +15.19 ps on `ahb_readyout` at the end of global route,
-  SS, no OCV, `runs/lane-region.rst`), a thin margin for the sign-off
-  corners with OCV. The sign-off
+  its 1 ns bound on `set_max_delay`, that path has 100 ps in `func`; on the
+  round-1 route the sign-off command read +11.9 ps and +21.0 ps at SS
+  (`runs/route-resistance-aware.rst`). The sign-off
   command's crossings check, whose reset scheme lets a raw reset reach only
   synchronizer chains, passed on this run's tree database (6 of 6 items; a
   measurement with a scratch configuration naming `4_cts.odb`), not yet on
   a routed netlist.
-- The resistance-aware global route that closes setup at global route leaves
-  the detailed router 15% more violations after round 0 (72,734 against
-  63,146) and makes that round about a quarter slower
-  (`runs/lane-region.rst`); how the later rounds and the whole route's time
-  follow is not measured.
+- The resistance-aware global route that closes setup leaves the detailed
+  router 15% more violations after round 0 (72,734 against 63,209) and 37%
+  more after round 1 (21,912 against 16,072), takes 64% and 71% longer for
+  those rounds, and brings the router to 47.3 GB of the machine's 48.3 GB
+  at 12 threads (44.1 GB before) (`runs/route-resistance-aware.rst`, against
+`runs/route-steps.rst`). Later
+  rounds are not measured on it; a full route at 12 threads may not fit in
+  memory.
 - A route resumed from its saved database worked on the flow's small gcd
   example but grew past this machine's memory on this design, in both of the
   router's modes (`runs/route-split.rst`); so does the ECO stage's own route
@@ -173,17 +203,17 @@ run, and each record in `runs/` gives its details.
 | Utilization | base 52% at RTL freeze, final at most 56%, scan-inserted netlist with taps at the floorplan | base 52.66% (53.82% after placement repair); final 54.88% (56.19% after placement repair, over the floorplan check's own 56% on placement) | `make check-floorplan`, `ff66ad9` |
 | Synthesized cells | 80,000 planned | 79,865 (base) | `make synth`, `7064499` |
 | Outline | 1.3:1, die at most 56,049 um2 | 269.946 x 207.630 um die (56,048.9 um2), frozen | `runs/rtl-freeze.rst`, `ae7b304` |
-| Setup at SS, `func` | no negative slack | global route: +5.2 ps, core paths +20.8 ps, TNS 0 (correlated estimates, no OCV; -249.8 ps without the resistance-aware layer assignment); capped route of the RTL before the reset change: -115.6 ps, TNS -21.89 ns, 422 endpoints, -105.3 ps after the ECO stage's threshold-voltage swaps on a copy | global route with the flow of `814e6e5` on the tree of `7064499` (`runs/lane-region.rst`); `make grt`, `7064499` (`runs/grt-reset-fix.rst`); `signoff run` at `7362fb4` and the ECO stage at `20d1672` (`runs/eco-routed.rst`) |
-| Hold, `func` and `shift` | no negative slack | global route: met at SS and FF, worst +10.0 ps (estimates, `func`); capped route: -2.9 ps at SS, -6.8 ps at FF | as above |
-| Clock port skew and slew | 50 ps at the ports, 60 ps of slew at TT | capped route: 67.1 ps at SS (47 of 1,286 port registers over), 62.6 at TT, 61.1 at FF; clock slew 41.5 ps | `signoff run` at `7362fb4` |
+| Setup at SS, `func` | no negative slack | route stopped after round 1, after the ECO stage's swaps: met, +0.2 ps (an estimate through the SRAMs; the later rounds' wires not in it); `shift`: `hresetn` to `ahb_resp` -1,588.1 ps (constraint conflict, above); global route: +5.2 ps, core paths +20.8 ps, TNS 0 (correlated estimates, no OCV; -249.8 ps without the resistance-aware layer assignment); capped route of the RTL before the reset change: -115.6 ps, TNS -21.89 ns, 422 endpoints, -105.3 ps after the ECO stage's threshold-voltage swaps on a copy | global route with the flow of `814e6e5` on the tree of `7064499` (`runs/lane-region.rst`); `make grt`, `7064499` (`runs/grt-reset-fix.rst`); `signoff run --only parasitics,slack,clocks,electrical,power,ir` at `a597bdd` (`runs/route-resistance-aware.rst`); `signoff run` at `7362fb4` and the ECO stage at `20d1672` (`runs/eco-routed.rst`) |
+| Hold, `func` and `shift` | no negative slack | route stopped after round 1: -2.8 ps at SS (2 endpoints), -0.6 ps at FF (1), both from input ports; global route: met at SS and FF, worst +10.0 ps (estimates, `func`); capped route: -2.9 ps at SS, -6.8 ps at FF | as above |
+| Clock port skew and slew | 50 ps at the ports, 60 ps of slew at TT | route stopped after round 1: 56.6 ps at SS (40 of 1,286 port registers over), 50.3 at TT (1), 48.6 at FF; clock slew 28.5 ps (`runs/route-resistance-aware.rst`, `a597bdd`); capped route: 67.1 ps at SS (47 of 1,286 port registers over), 62.6 at TT, 61.1 at FF; clock slew 41.5 ps | `signoff run` at `7362fb4` |
 | Clock tree | plan: about 300 ps of insertion, 60 ps of spread | 3,222 hold buffers at the tree; insertion and spread not measured on this tree (the worst path's launch clock at 504 ps, capture at 460 ps); the committed tree on an earlier RTL: 429.0 to 542.7 ps over 23,877 register pins, 94.4 ps from the 1st to the 99th percentile (placement estimate, `runs/cts-lean.rst`, `b5b63f7`); five rebuilt trees missed the plan | `make grt`, `7064499`; `runs/cts-plan.rst`, `runs/port-clocks.rst` |
 | M6 crossings, innermost west column | about 1,250 (design review R10) | 1,601 at global route | flow of `814e6e5` (`runs/lane-region.rst`) |
 | Global route overflow | none before detailed routing | 0, wire 1,564,255 um | flow of `814e6e5` (`runs/lane-region.rst`) |
-| Detailed routing | no violation | current RTL: 72,734 router violations after round 0 on the resistance-aware global route, where a run stopped at its time limit (85 min at 12 threads); 63,146 on the global route before (70 min), whose resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=45` at `814e6e5` (`runs/lane-region.rst`) and at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
+| Detailed routing | no violation | current RTL: 21,912 router violations after round 1 on the resistance-aware global route, where a run stopped at its time limit (3 h 58 min at 12 threads, 47.3 GB), 72,734 after round 0; 63,146 on the global route before (70 min), whose resume did not fit in memory; capped route of the RTL before the reset change: 191 router violations after schedule round 11 (5 h 10 min, 12 threads), 154 faults in the sign-off command's check | `make route DETAILED_ROUTE_STOP_MINUTES=200` at `a597bdd` (`runs/route-resistance-aware.rst`), `=45` at `814e6e5` (`runs/lane-region.rst`) and at `2d58501` (`runs/route-split.rst`); `runs/route-steps.rst` (`2e88e5e`), `runs/eco-routed.rst` (`7362fb4`) |
 | DRC, LVS | clean | capped route: 9 DRC markers in 4 rules on 114 of 567 windows; LVS: the router's 26 shorts, every other item passes | `signoff run` at `7362fb4` |
-| Slew, capacitance | Liberty's and the SDC's limits | capped route: 547 pins over the slew limit at SS (worst 484.4 ps), one over the capacitance limit | `signoff run` at `7362fb4` |
-| Static IR drop | at most 3% per rail | capped route: 1.58% (estimate) | `signoff run` at `7362fb4` |
-| Power | measured | capped route: 158.1 mW, 122.1 mW of it in the SRAMs (estimates) | `signoff run` at `7362fb4` |
+| Slew, capacitance | Liberty's and the SDC's limits | route stopped after round 1: 135 pins over the slew limit at SS (worst 517.4 ps), one over the capacitance limit (26.85 fF); capped route: 547 pins over the slew limit at SS (worst 484.4 ps), one over the capacitance limit | `signoff run --only ...` at `a597bdd`; `signoff run` at `7362fb4` |
+| Static IR drop | at most 3% per rail | route stopped after round 1: VDD 1.48%, VSS 1.34%; capped route: 1.58% (estimates) | as above |
+| Power | measured | route stopped after round 1: 158 mW; capped route: 158.1 mW, 122.1 mW of it in the SRAMs (estimates) | as above |
 | SLVT share | at most 32% of cells | 7.6% routed (first pass) | `scripts/slvt_share.tcl`, `bd9d359` |
 | Scan flush | every chain shifts | 16 chains of 1,477 or 1,478 flops on the first pass's routed database | `scripts/scan_flush.sh`, `bd9d359` |
 
