@@ -82,7 +82,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 # Resistance-aware layer assignment in global route and its reroutes: without it the lanes' long
 # nets in the read band were routed around on M3 to M5 (a 115 um net on about 400 um of route guides, 309 ps)
 # and the stage ended at -249.8 ps; with it they take M6 and the stage ends met
-# (runs/lane-region.rst).
+# (runs/lane-region.rst). It costs the detailed route: 37% more violations after round 1, 71% more
+# time for that round, and 47.3 GB of memory at 12 threads (runs/route-resistance-aware.rst).
 export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 export GRT_REPAIR_ROUNDS ?= 3

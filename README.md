@@ -52,23 +52,22 @@ stopped after schedule round 1 (`make route DETAILED_ROUTE_STOP_MINUTES=200`
 at `a597bdd`, `runs/route-resistance-aware.rst`) left 21,912 violations
 after 3 h 50 min of rounds 0 and 1, with the router at 47.3 GB of the
 machine's 48.3 GB, against 16,072 after 2 h 16 min on the global route
-before. That stopped
-route, taken by hand through the ECO stage's threshold-voltage swaps (43
-cells) and the final stage, was measured with `signoff run --only
-parasitics,slack,clocks,electrical,power,ir`: setup met at SS (+0.2 ps, no
-failing endpoint; -115.6 ps on the last capped route below), hold -2.8 ps
-at SS on 2 input-port endpoints and -0.6 ps at FF on 1, clk port-register skew 56.6 ps at SS against 50 (40
-of 1,286 port registers over; 67.1 ps before),
-135 pins over the slew limit at SS, IR drop 1.48% and 158 mW (estimates).
-In `shift` the outputs `ahb_resp` and `ahb_readyout` miss by 1,588 ps on
-the path from `hresetn`: the reset pins' 1 ns bound is shared by both
-modes, and the shift mode's output delay of 2,500 ps leaves it -1,500 ps
-(the path itself is 88 ps). With 21,912 violations left, routing, DRC and
-LVS were not run on it, and the later rounds' detours are not in these
-figures.
+before. That stopped route, taken by hand through the ECO stage's
+threshold-voltage swaps (43 cells) and the final stage, was measured with
+`signoff run --only parasitics,slack,clocks,electrical,power,ir`: setup met
+at SS (+0.2 ps, no failing endpoint; -115.6 ps on the last capped route
+below), hold -2.8 ps at SS on 2 input-port endpoints and -0.6 ps at FF on 1,
+clk port-register skew 56.6 ps at SS against 50 (40 of 1,286 port registers
+over; 67.1 ps before), 135 pins over the slew limit at SS, IR drop 1.48% and
+158 mW (estimates). In `shift` the outputs `ahb_resp` and `ahb_readyout`
+miss by 1,588 ps on the path from `hresetn`: the reset pins' 1 ns bound is
+shared by both modes, and the shift mode's output delay of 2,500 ps leaves
+it -1,500 ps (the path itself is 88 ps). With 21,912 violations left,
+routing, DRC and LVS were not run on it, and the later rounds' detours are
+not in these figures.
 
-The last routed database, of the RTL before that change, was the base's
-detailed route capped at schedule round 11 with 191 router violations
+The last route that ran past round 1, of the RTL before that change, was the
+base's detailed route capped at schedule round 11 with 191 router violations
 (`runs/route-steps.rst`, `2e88e5e`). A whole run of the sign-off command on
 it (a measurement at `7362fb4`, `runs/eco-routed.rst`) ended `SIGNOFF FAIL`
 with 154 routing faults, 9 DRC markers in 4 rules on the sampled windows,
