@@ -98,10 +98,12 @@ Closed, each by the run named:
 - RTL freeze and the fixed outline (264.330 x 203.310 um core, 269.946 x
   207.630 um die; `runs/rtl-freeze.rst`, `ae7b304`; the floorplan check
   holds it at `ff66ad9`).
-- CI within its 20-minute aim: all 11 steps passed at `1c9c3d4` in 1,086 s
-  from a clean clone with an empty HOME, on 15 otherwise idle cores (later
-  commits change only the README), at `c7275ce` in 1,051 s, at `1dfe6a3` in
-  1,037 s and at `50f3f13` in 954 s the same way.
+- CI passes: all 11 steps passed at `332b2d8` in 1,513 s from a clean clone
+  with an empty HOME, on 15 otherwise idle cores (the later commit changes
+  only the README and a comment of the flow configuration). That run missed
+  the 20-minute aim (below); within it at `1c9c3d4` in 1,086 s, at
+  `c7275ce` in 1,051 s, at `1dfe6a3` in 1,037 s and at `50f3f13` in 954 s
+  the same way.
   Earlier at `2d58501` in 2,811 s with `CI_CORES=3` beside a detailed route,
   and at `ff66ad9` in 1,474 s with `CI_CORES=6` beside a global route.
 - On the first pass's routed netlist only (`bd9d359`, RTL before the
@@ -128,6 +130,11 @@ Open:
   change. What the tester does with the resets while shifting is not
   stated in the Specification (section Clocks, resets and modes), so the
   constraint is not changed.
+- CI's 20-minute aim on the latest run: 1,513 s at `332b2d8`, where every
+  step took 30 to 50% longer than at `1c9c3d4` (1,086 s) with the same CI
+  steps and no other job on the machine; the detailed route of the same
+  session also ran its round 0 8% slower than a session before on the same
+  inputs. Not analysed further.
 - The lanes' placement: every lane spreads over the read band (x 7 to 250
   um, 5th to 95th percentile) instead of sitting in the spine, so which lane
   path is longest follows the netlist. Three fence designs in eight shapes
